@@ -1,0 +1,160 @@
+let_builder interface
+=====================
+
+This manual gives what is seen at the ports and registers of ``let_builder``. Formats of
+records, beats and flits, the opening test and the walk are given in the specification
+(*let_builder specification*, sections Formats, Opening test and Walk). ``LANES`` is 4.
+
+Ports
+-----
+
+All ports except the clocks are synchronous to the clock named. A transfer on a valid and
+ready pair takes place at a rising edge where both are high. A valid never depends on its
+ready, and the block's ready outputs come straight from registers.
+
+=========================  ===  ===========  ======  ===========================================
+port                       dir  width        clock   function
+=========================  ===  ===========  ======  ===========================================
+``core_clk``               in   1                    core clock, 850 MHz
+``core_rst_n``             in   1            core    core reset, active low, synchronous
+``fabric_clk``             in   1                    fabric clock, 500 MHz, asynchronous to core
+``fabric_rst_n``           in   1            fabric  fabric reset, active low, synchronous
+``result_in_data``         in   512          core    force-result bus from the west
+``result_in_valid``        in   1            core    beat valid
+``result_out_data``        out  512          core    the bus, two cycles later, to the east
+``result_out_valid``       out  1            core    beat valid, two cycles later
+``stream_valid``           out  1            core    one flit this cycle
+``stream_lane``            out  3            core    lane of the flit (peer index in the pass)
+``stream_data``            out  256          core    the flit
+``stream_credit``          in   LANES        core    one credit returned for each set bit
+``load_valid``             in   1            core    node-load beat valid
+``load_ready``             out  1            core    the store takes a beat
+``load_last``              in   1            core    last beat of the load
+``load_data``              in   256          core    test record (127:0) and payload (255:128)
+``pass_valid``             in   1            core    pass beat valid
+``pass_ready``             out  1            core    the intake takes a beat
+``pass_data``              in   160          core    peer box, tag and last flag
+``ahb_hsel``               in   1            fabric  AHB-Lite slave select
+``ahb_haddr``              in   12           fabric  byte address
+``ahb_htrans``             in   2            fabric  transfer type
+``ahb_hwrite``             in   1            fabric  write
+``ahb_hsize``              in   3            fabric  transfer size
+``ahb_hburst``             in   3            fabric  burst type, not used
+``ahb_hprot``              in   4            fabric  protection, not used
+``ahb_hwdata``             in   32           fabric  write data
+``ahb_hready``             in   1            fabric  previous transfer done
+``ahb_hreadyout``          out  1            fabric  this slave's transfer done
+``ahb_hresp``              out  1            fabric  always OKAY (0)
+``ahb_hrdata``             out  32           fabric  read data
+``scan_en``                in   1            both    scan shift enable, 0 in ``func``
+``scan_in``                in   8            both    chain inputs
+``scan_out``               out  8            both    chain outputs, 0 until the chains are stitched
+=========================  ===  ===========  ======  ===========================================
+
+Port budgets in ``func`` count from the mean clock arrival at the registers.
+
+===============================================  ==================  =======================================
+ports                                            budget              note
+===============================================  ==================  =======================================
+``result_in_*``                                  input 590 ps
+``result_out_*``                                 output 590 ps
+``stream_*``                                     in and out 650 ps   credits come from the network interface
+``load_*``                                       in and out 530 ps
+``pass_*``                                       in and out 590 ps
+``ahb_*``                                        in and out 800 ps   fabric clock
+``core_rst_n``                                   input 590 ps        as the north ports of the core clock
+``fabric_rst_n``                                 input 800 ps        as the AHB ports
+``scan_*``                                       in and out 2.0 ns   ``shift`` only
+===============================================  ==================  =======================================
+
+Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF.
+
+Force-result bus
+~~~~~~~~~~~~~~~~
+
+``result_out_data`` and ``result_out_valid`` equal ``result_in_data`` and ``result_in_valid``
+two core cycles earlier. During a core reset ``result_out_valid`` is low and beats in the pipe
+are dropped. A beat presented in the first cycle after the reset ends is carried. The data
+is not defined while the valid bit is low.
+
+Node load
+~~~~~~~~~
+
+Beats are written at addresses 0, 1, 2 and on, until the beat with ``load_last`` or the
+1,024th beat. ``load_ready`` is low during a core reset and until the domain is out of reset,
+while a pass is in the walker or pack, and while a pass that is ready in the intake has taken
+the store. A beat that arrives while ``load_ready`` is low waits.
+
+Pass intake
+~~~~~~~~~~~
+
+Beats fill one pass buffer, lane 0 first. The beat with the last flag, or the LANES-th beat,
+closes the pass. ``pass_ready`` is high when a pass buffer is free and the domain is out of
+reset. Two passes can wait. A closed pass starts when the walker is free, the store is not
+loading, and CONTROL.hold is clear.
+
+Node stream
+~~~~~~~~~~~
+
+``stream_valid`` is high for one cycle for each flit, with ``stream_lane`` and
+``stream_data``. There is no ready: a flit is sent only on a credit of its lane. After a core
+reset every lane has no credit. The network interface returns credits as one-cycle pulses,
+one bit a lane, and may return up to 16 a lane. For each lane the flits arrive in the order
+of that peer's stream. The order between lanes is free.
+
+Registers
+---------
+
+The bank is a 32-bit AHB-Lite slave with no wait states, at word addresses in ``ahb_haddr``
+11:2. A transfer is an address phase with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
+high (NONSEQ or SEQ). A write with ``ahb_hsize`` other than word is ignored, and a read
+returns the whole word. Writes to read-only registers and accesses to unlisted addresses have
+no effect, and unlisted addresses read as zero. ``ahb_hresp`` is always OKAY.
+
+=======  ================  ====  =========================================================
+offset   register          type  fields
+=======  ================  ====  =========================================================
+0x000    ``ID``            RO    31:8 0x4C4554, 7:0 LANES
+0x004    ``CONTROL``       RW    0 hold: no new pass starts. 1 clear: core counters are held
+                                 at zero. Both are taken by the core only between passes
+0x008    ``STATUS``        RO    0 pass in the walker or pack, 1 tree loaded, 2 loading,
+                                 3 core in reset, 26:16 loaded node count
+0x00C    ``ERRORS``        RO    4:0 OR of the error flags of every pass since the core
+                                 reset, 5 credit_overflow
+0x010    ``PASSES``        RO    passes ended, with or without an error
+0x014    ``NODES_TESTED``  RO    node addresses issued to the lanes, squashed ones included
+0x018    ``FLITS_SENT``    RO    flits sent on the stream
+0x01C    ``ISSUE_STALLS``  RO    cycles in which the current group had a child left to issue
+                                 and the walker did not issue it
+=======  ================  ====  =========================================================
+
+CONTROL resets to zero with the fabric domain. The counters are 32 bits, wrap, and are
+cleared by the core reset. Registers at 0x008 to 0x01C are copies that the status handshake
+refreshes continuously, at most about 20 core cycles old. While the core is in reset they read
+as zero, except STATUS bit 3.
+
+Where requests meet
+-------------------
+
+========================================  =====================================================================
+case                                      outcome
+========================================  =====================================================================
+node load during a walk                   ``load_ready`` stays low until no pass is in the walker or pack and
+                                          the last payload has been read. The beat waits
+pass ready during a load                  the pass waits for the beat with ``load_last``
+pass ready and a beat in the same cycle   the beat is taken and the pass waits for the load
+pass queued behind a load                 walks the tree that is loaded when it starts
+pass with no tree loaded                  ends at once, one end flit a lane with ``no_tree``
+AHB access during a core reset            completes at once. Status registers read zero, bit 3 of STATUS one.
+                                          A CONTROL write is stored
+AHB access in the first fabric cycles     the address phase is taken, ``ahb_hreadyout`` is low until the
+after a fabric reset                      domain is out of reset, then the transfer completes
+AHB access during a fabric reset          ignored, ``ahb_hreadyout`` high
+queue write and queue read                the write takes the port, the read waits for a free cycle
+credit returned while a flit is sent      the count stays the same
+credit above 16 (after the cycle's send)  dropped, ERRORS.credit_overflow set
+credit returned in the first cycle        counted
+after a core reset
+result-bus beat during a core reset       dropped
+CONTROL written during a pass             taken when the pass ends
+========================================  =====================================================================

@@ -1,0 +1,445 @@
+let_builder specification
+=========================
+
+The locally essential tree builder sits on each accelerator chip of a tree-code N-body
+machine. The chip holds one spatial domain and its local octree. Before every force step
+the sequencer sends the builder the bounding boxes of remote domains (peers), up to LANES at
+a time. The builder walks the octree depth first against those boxes and streams to each peer
+exactly the nodes that the peer needs: an accepted node with its payload, or, for an opened
+leaf, its bucket descriptor. Every needed node appears exactly once in its peer's stream, in
+depth-first order, followed by one end flit.
+
+The block also carries the chip's force-result bus from west to east through two register
+stages, because the top level has no channel around the block.
+
+The block is one level, ``let_builder``, closed flat on ASAP7 at 850 MHz, with about 48,000
+placed instances and ten SRAM macros. The level is flat, so the sign-off command's timing is
+the flat timing of the block. Ports and registers are specified in the interface manual
+(*let_builder interface*).
+
+Units
+-----
+
+======================  =================  ==============================================================
+unit                    instance           function
+======================  =================  ==============================================================
+node store              ``u_store``        1,024 nodes in four record and four payload macros
+walker                  ``u_walker``       depth-first control, next-address mux, stack, squash and replay
+opening lanes           ``u_lane[i]``      one per peer of the pass: clamp, square, sum, compare
+pack                    ``u_pack``         result buffer, flit build, peer queues, credits, stream output
+pass intake             ``u_intake``       two pass buffers of LANES peer boxes and tags
+register bank           ``u_regs``         32-bit AHB-Lite slave on the fabric clock
+result pipe             ``u_result``       512-bit force-result bus plus valid, two register stages
+reset and crossings     ``u_core_reset``,  registered reset copies, synchronizers, status handshake
+                        ``u_sync*``
+======================  =================  ==============================================================
+
+SRAMs, clock gates and synchronizers sit behind one wrapper module each (``let_sram_*``,
+``let_clock_gate``, ``let_sync``). ``LANES`` is a parameter of the top level, accepted from 3
+to 6. The chosen value and its derivation are given under `Sizing`_.
+
+Memories
+--------
+
+============  ===================  =====  ====================  ==================================
+use           macro                count  instance              address
+============  ===================  =====  ====================  ==================================
+test records  ``fakeram_256x128``  4      ``u_store`` record    node address [9:8] selects the bank
+payloads      ``fakeram_256x128``  4      ``u_store`` payload   same address as the record
+peer queues   ``fakeram7_64x256``  1      ``u_pack`` queue      lane times queue depth plus slot
+stack         ``fakeram7_64x28``   1      ``u_walker`` stack    stack pointer
+============  ===================  =====  ====================  ==================================
+
+Every macro is single ported, with one access per cycle. Read data is valid in the cycle
+after a read with ``ce_in`` high and is otherwise unknown, so every register that takes read
+data loads only behind a read-valid bit. The project's models of the three macro types write
+normally (the kit's 256x128 model ORs a write into the old word) and drive X when no read
+was made. The macros' timing views are typical only. Timing through them carries a 10% derate,
+and figures that rest on them are estimates.
+
+Formats
+-------
+
+Bit positions are little endian. Reserved fields are written as zero and ignored on input.
+
+Test record (128 bits, record macros)
+
+==========  =====  =========================================================================
+bits        width  field
+==========  =====  =========================================================================
+23:0        24     center of mass x, unsigned fixed point, the frame of the peer boxes
+47:24       24     center of mass y
+71:48       24     center of mass z
+105:72      34     critical radius squared, in the units of a squared 16-bit distance
+113:106     8      child mask, zero for a leaf
+127:114     14     leaf: bucket pointer. Internal node: child base in 123:114, 127:124 ignored
+==========  =====  =========================================================================
+
+The children of an internal node lie at consecutive addresses from the child base, one for
+each set bit of the child mask, so a node has popcount(mask) children. The payload (128 bits,
+mass and quadrupole) is opaque to the builder and is copied into node flits.
+
+Node-load beat (256 bits): bits 127:0 are the test record and bits 255:128 the payload.
+
+Pass beat (160 bits)
+
+==========  =====  ===============================
+bits        width  field
+==========  =====  ===============================
+23:0        24     box minimum x
+47:24       24     box minimum y
+71:48       24     box minimum z
+95:72       24     box maximum x
+119:96      24     box maximum y
+143:120     24     box maximum z
+151:144     8      peer tag
+152         1      last box of the pass
+159:153     7      reserved
+==========  =====  ===============================
+
+Output flit (256 bits)
+
+==========  =====  ==============================================================
+bits        width  field
+==========  =====  ==============================================================
+1:0         2      kind: 1 node, 2 bucket, 3 end (0 is never sent)
+9:2         8      peer tag
+19:10       10     node address (zero in an end flit)
+31:20       12     reserved
+103:32      72     node: center of mass (x in 55:32, y in 79:56, z in 103:80)
+45:32       14     bucket: bucket pointer
+36:32       5      end: error flags of the pass
+127:104     24     reserved
+255:128     128    node: payload. Zero in bucket and end flits
+==========  =====  ==============================================================
+
+Every field that a kind does not use is zero.
+
+Error flags (end flits and the register bank)
+
+===  ================  ==========================================================================
+bit  name              set when
+===  ================  ==========================================================================
+0    ``no_tree``       the pass starts with no tree loaded
+1    ``child_order``   a node to be descended has a child base at or below its own address
+2    ``child_range``   a node to be descended has a child at or beyond the loaded node count
+3    ``stack_full``    a push finds all 65 stack places (64 in the macro and the top register) full
+4    ``walk_bound``    the pass would make more descents than there are loaded nodes
+===  ================  ==========================================================================
+
+Stack entry (28 bits): next child address (9:0), children left in the group (12:10, 1 to 7) and
+the open-peer mask (13+LANES-1:13). The other bits are zero.
+
+Result entry (pack, registers): node address, center of mass, bucket pointer, an item kind
+for each lane (none, node, bucket or end), the pass-buffer bit and the error flags.
+
+Opening test
+------------
+
+For each axis the lane compares the node's center of mass ``c`` with the box's corners
+``lo`` and ``hi``. The distance is ``lo - c`` when ``c < lo``, else ``c - hi`` when
+``c > hi``, else zero. This order also defines the result for a box with ``lo > hi``. The
+24-bit distance is rounded toward zero to its upper 16 bits, squared to 32 bits, and the three
+squares are summed to 34 bits. The node is opened for the peer when the sum is less than the
+critical radius squared. Both roundings make the distance smaller, so an error can only open
+more nodes.
+
+=======================  ============================================
+result for a peer        item
+=======================  ============================================
+not opened (accepted)    node flit with center of mass and payload
+opened, leaf             bucket flit
+opened, internal         no item, the walk descends for that peer
+=======================  ============================================
+
+Pipeline
+--------
+
+==========  =======  ===================================================================
+cycle       stage    work
+==========  =======  ===================================================================
+1           address  next-address mux, bank decode, address register at the macros
+2           read     the macro samples the address at the end of the cycle
+3           data     clock to output, bank mux, record register
+4           clamp    clamp and subtract per axis, round to 16 bits
+5           square   partial products and carry-save compression of each square
+6           compress three squares and the negated radius compressed to two rows
+7           sign     sign of the final add, which is the open bit of the lane
+8           decide   the walker takes the open bits and registers the next address
+==========  =======  ===================================================================
+
+From a node's address register to its first child's address register is seven cycles when
+the result buffer has room. The requirements allow nine, so two stages are in hand. A stage
+added during closure is entered here and changes the bench figure ``descent_cycles``.
+
+Walk
+----
+
+The walker works on child groups. A group is the next child address, the number of children
+left and the open-peer mask, the set of lanes for which the group's parent was opened. A pass
+starts with the root group: address 0, one child, and the mask of the lanes that hold a box.
+
+The walker issues the children of its current group back to back, one address a cycle, as
+long as the result buffer has room (see `Pack`_). It never issues past the end of the
+current group before the group's results have returned. Each result is handled at the decide
+stage for every lane of the group's mask, in address order:
+
+#. The first child whose result opens it as an internal node for any lane of the mask is the
+   descent point. Its node and bucket items for the other lanes of the mask are committed.
+#. Every younger result in flight is squashed: it commits nothing and is forgotten.
+#. The siblings after the descent point, squashed ones included, are pushed as a group with
+   the parent's mask, unless there are none.
+#. The descent point's children become the current group, with the mask of the lanes for
+   which it opened as an internal node, and their first address is registered in the same
+   cycle.
+
+A result with no descent commits its items. When the last child of the current group has
+returned without a descent, the walker pops the stack into the current group. When the stack
+is empty, the walk has ended and the walker commits an end entry for every lane of the pass.
+The stack's top entry is held in registers, so a pop costs no read in the loop. The macro is
+read in the background to refill the top register and is written when a push finds the top
+register full. The 64 macro entries and the top register give 65 places. A pop is followed
+by at least seven cycles before the next push or pop, so refills never meet a push.
+
+Each committed result with at least one item takes one result entry. A result with no item
+takes none.
+
+Squashed siblings are tested again when their group is popped. Items are only committed for
+results that are not squashed, and a lane leaves the mask of a subtree once it has an item
+for that subtree's root, so each lane sees each needed node exactly once and in depth-first
+order. This rule is checked by the walker model (see `Protocol models`_).
+
+Descents are counted for each pass. Before every descent the walker checks the node:
+
+* the child base must be above the node's address (``child_order``),
+* the last child, child base plus popcount(mask) minus one, must be below the loaded node
+  count (``child_range``),
+* the push, if any, must find a free stack place (``stack_full``),
+* the descent count must stay at or below the loaded node count (``walk_bound``).
+
+A valid tree descends each node at most once for each pass, so the last check never fires on
+one. It bounds a walk over overlapping child groups, which the first two checks allow and
+which could otherwise run for minutes. A failed check ends the pass at once: results in flight
+are squashed, the stack is discarded, and the end entry carries the flag in every lane's end
+flit. Items committed before the error have been sent or will be. A pass that starts with no
+tree loaded ends at once with ``no_tree``. Every pass therefore ends within 1,024 descents.
+
+Pack
+----
+
+The result buffer holds 16 entries. The walker issues a child only when the occupied entries
+plus the results in flight, the child itself included, number at most 16, so no result is ever
+lost. A group of eight siblings with every lane's peer accepting each one streams without an
+issue stall, because eight entries are enough while the sender drains the buffer.
+
+The sender takes one item a cycle from the oldest entry, in lane order, and skips lanes with
+no item. An entry is freed when its last item is taken. The sender takes an item for lane L
+only when L's queue has a free place after counting the flits stored in it and every item for
+L that is already between the sender and the queue, whatever L's credit count. For a node
+item the sender reads the payload macro then, since pack is the only reader of the payload
+macros during a walk. Node, bucket and end items pass through one fixed-latency path of three
+cycles, so kinds never overtake each other.
+
+At the end of the path a flit goes straight to the output register when its lane holds a
+credit, the lane's queue is empty (no flit stored and none being read), and no queued flit
+takes the output register in that cycle. Otherwise it is written to the lane's queue. The
+queue macro is split statically into LANES queues of equal power-of-two depth (16 for LANES
+of 3 or 4, 8 for 5 or 6), and is written and read through its one port, one access a cycle.
+A write from the path always takes the port. In a cycle without a write, a lane with a stored
+flit and a credit is read, taking lanes in turn, and the flit reaches the output register two
+cycles later. A lane's flits leave in the order the sender took them.
+
+The output sends at most one flit a cycle. A flit is sent only on a credit, which it uses.
+Credits are counted per lane, start at zero after a core reset, and are returned as
+single-cycle pulses on ``stream_credit``, one bit a lane. The stated maximum is 16 a lane. A
+credit that would take a count above 16 sets ``credit_overflow`` in the register bank and is
+dropped. The credit input register and the counters take the reset port directly, so a pulse
+in the first cycle after the reset ends is counted.
+
+A pass buffer of the intake is freed, and its tags with it, when the sender takes the pass's
+last end item. Each result entry names its pass buffer, so flits still in the buffer keep
+their pass's tags while the walker starts the next pass.
+
+Node store and the walk
+-----------------------
+
+A load writes beats at consecutive addresses from 0 until the beat flagged last, or until the
+1,024th beat, which ends the load as if flagged. The loaded node count is the number of beats.
+From the first beat of a load until its last the store holds no tree.
+
+The store is either idle, loading or walking. A load in progress has priority: a pass that is
+ready in the intake waits for ``load_last``. In the idle state a ready pass starts at once,
+and ``load_ready`` falls in the next cycle and stays low until no pass is in the walker or
+pack and the last payload read has been made. A pass that is queued in the intake walks the
+tree that is loaded when it starts.
+
+Clocks, resets and modes
+------------------------
+
+===========  ==============  =========================================================  ===================================
+clock        port            func                                                       shift
+===========  ==============  =========================================================  ===================================
+``core``     ``core_clk``    1.176 ns (850 MHz), setup uncertainty 35 ps, hold 10 ps    10 ns
+``fabric``   ``fabric_clk``  2.0 ns (500 MHz), asynchronous, setup 60 ps, hold 10 ps    10 ns, synchronous with core
+===========  ==============  =========================================================  ===================================
+
+The hold uncertainty of the fabric clock is not stated by the requirements and is taken as
+10 ps, as for the core clock. Timing uses 5% OCV at SS (0.63 V, 100 C) with maximum RC and at
+FF with minimum RC. Hold is checked at both.
+
+In ``shift`` both clock ports carry the tester's 100 MHz clock, ``scan_en`` is held high, and
+eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) of equal length within one flop run
+through every flop. Fabric flops sit at the chains' tails, so the only shift path between the
+two clock trees runs from core to fabric. No chain ends on a synchronizer's first stage. Clock
+gates are the kit's ICG cells behind ``let_clock_gate``, with SE on ``scan_en``. Scan flops
+have no asynchronous reset, so every reset is synchronous.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and synchronous to their own clocks at the
+ports. The logic that faces a port takes the port reset directly: the result pipe's valid
+bits, the stream output register, the credit input register and counters, the ready outputs,
+and the AHB address phase and ``ahb_hreadyout``. The rest of each domain takes registered
+copies of the reset, two stages deep. A domain is out of reset on the third rising edge of its
+clock after its reset port rises. Until then ``load_ready`` and ``pass_ready`` are low and
+``ahb_hreadyout`` holds a transfer in its data phase, so no port accepts a transfer while the
+logic behind it is in reset. ``ahb_hreadyout`` is high while the fabric reset is asserted.
+
+================  =======================================================================================
+event             effect
+================  =======================================================================================
+core reset        abandons the pass in progress without end flits, empties pack, the queues and both pass
+                  buffers, clears the credit counters, the tree (no tree loaded) and the core counters,
+                  and drops the result-bus beats in the pipe
+fabric reset      clears the register bank, which then reads the core's values again once the
+                  status handshake has run
+both              each of the above
+================  =======================================================================================
+
+The network interface, the sequencer, the tree-build block and the result bus's neighbours are
+reset with the core domain. The network interface returns its credits after the reset. The
+core takes the bank's control bits only between passes, so a pass in progress completes with
+the values it started with.
+
+Each domain sees the other's reset through a synchronized flag. The register bank answers
+accesses to core-domain registers at once, also during a core reset, from its own copies,
+which are zero while the core is in reset.
+
+Minimum reset lengths are set by the registered copies and by the other domain's
+synchronizer, which must see the reset before it ends:
+
+=================  ==================  ===============================================================
+reset              minimum             derivation
+=================  ==================  ===============================================================
+``core_rst_n``     16 core cycles      three core cycles of copies, and three fabric cycles (6.0 ns,
+                   (18.8 ns)           5.1 core cycles) for the fabric to see it, doubled for margin
+``fabric_rst_n``   8 fabric cycles     three fabric cycles of copies, and three core cycles (3.5 ns,
+                   (16.0 ns)           1.8 fabric cycles) for the core to see it, with margin
+=================  ==================  ===============================================================
+
+Crossings
+~~~~~~~~~
+
+================================  ==================  ============================================
+signal                            direction           scheme
+================================  ==================  ============================================
+control bits (hold, clear)        fabric to core      two-flop synchronizer per bit, used only
+                                                      between passes
+status request                    fabric to core      two-flop synchronizer
+status acknowledge                core to fabric      two-flop synchronizer
+status snapshot (counters, flags) core to fabric      held data, qualified by the acknowledge
+core reset flag                   core to fabric      two-flop synchronizer
+fabric reset flag                 fabric to core      two-flop synchronizer
+================================  ==================  ============================================
+
+The status handshake is four phase. The fabric raises the request, the core captures every
+counter and flag into a held snapshot and raises the acknowledge, the fabric copies the
+snapshot and drops the request, and the core drops the acknowledge. It runs continuously, so a
+register read returns values at most about 20 core cycles old. Both sides return the handshake
+to idle while either domain is in reset.
+
+Sizing
+------
+
+The cell count of the first synthesis sets LANES. Each lane adds about 2,700 cells and
+registers at synthesis. LANES = 4 is the planned value. The counts at the first synthesis are
+recorded in the table below, with the placed instance count that they gave.
+
+The result buffer of 16 entries covers a group of eight siblings and the results in flight.
+The stack of 65 places covers a 24-level octree with room for malformed trees up to the
+``stack_full`` check. A stack entry takes 13 + LANES bits of the macro's 28. With LANES of 3 or
+4 each lane's queue holds 16 flits, which with the credit maximum of 16 lets a lane buffer a
+whole credit window.
+
+=====================================  ============  ============================================
+figure                                 value         source
+=====================================  ============  ============================================
+LANES                                  4             planned value, see the table of runs
+=====================================  ============  ============================================
+
+Floorplan
+---------
+
+The outline is a rectangle, 2 wide by 3 tall. The core is sized so that standard cells, taps
+and macros fill 46% of it at the floorplan, after synthesis with scan flops and before the
+clock tree and repair. The macros take 12,880 um2 (eight 16.72 by 84.0 um, one 33.25 by 46.8
+and one 14.63 by 6.0). With an estimated 6,000 um2 of cells the core is about 165 by 248 um.
+The first synthesis replaces the estimate, and the outline is frozen with the RTL.
+
+The record macros stand in a row along the north edge as two facing pairs (``MY`` and
+``R0``), so that each pair's pins face a shared channel of about 15 um with the bank mux and
+record register. The payload macros stand in a row along the south edge as two facing pairs
+turned so that their read data is on top (``R180`` and ``MX``). The queue macro sits between
+them, raised off the south edge by a strip of rows at least 14 um tall that holds the stream
+output registers next to the stream pins, with pack above the macro. The lanes and walker
+fill the middle band, with the stack macro beside the walker.
+
+The result bus enters and leaves at the same heights in a band at mid-height. Stage 1 is
+placed in a region within a quarter of the width from the west edge and stage 2 within a
+quarter from the east edge, so each port segment is short and the middle segment has a whole
+cycle. The bus takes horizontal tracks on M4 and M6. Record data to the lanes and results to
+pack cross the band vertically on M3, M5 and M7.
+
+Every flop and every cell with four or more inputs has a placement padding of one site on
+each side. One M7 track in five, evenly spread, is blocked for the chip's own nets.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh, with the supply pins
+on M9. Each macro is joined by M5 straps over its M4 supply pins. M7 carries only the vias
+between M6 and M8, so the M8 straps lie over the M6 straps and keep off the reserved M7
+tracks. Signals route on M2 to M7 and clock nets above the leaf level on M5 to M7. Static drop
+must stay within 3% of the supply on each rail, with 3 mW for each 256x128 and 64x256 macro
+and 0.5 mW for the stack, at the workload's power.
+
+Protocol models
+---------------
+
+The walker's squash and replay rule and the credit link are model checked in Murphi
+(``make model``). The walker model follows the pipeline cycle by cycle, with the result
+buffer, the stack and the results in flight, at two lanes and small trees. The link model
+holds the sender, the queues and the credit returns at two lanes. They check exactly-once
+delivery, per-peer depth-first order and deadlock. What each model leaves out is stated in
+its own file.
+
+Verification
+------------
+
+The top-level testbench checks every lane's stream flit by flit against the reference model
+(``model/``). Its runs and the findings of the design review that each one covers are listed
+in the design review table. The bench prints these figures:
+
+==========================  ======  =========================================================================
+figure                      limit   definition
+==========================  ======  =========================================================================
+``descent_cycles``          9       difference of the times to the first flit of chain trees (one child per
+                                    level) at two depths, started from idle, divided by the difference in depth
+``sibling_stall_cycles``    0       the issue-stall counter over a group of eight siblings that every lane's
+                                    peer accepts, with ample credit
+``stream_gap_cycles``       1       the largest gap between consecutive flits of that group's stream
+==========================  ======  =========================================================================
+
+The issue-stall counter counts cycles in which the current group had a child left to issue
+and the walker did not issue it.
