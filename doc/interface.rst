@@ -89,8 +89,8 @@ Pass intake
 ~~~~~~~~~~~
 
 Beats fill one pass buffer, lane 0 first. The beat with the last flag, or the LANES-th beat,
-closes the pass. ``pass_ready`` is high when a pass buffer is free and the domain is out of
-reset. Two passes can wait. A closed pass starts when the walker is free, the store is not
+closes the pass. ``pass_ready`` is high while a pass buffer is free or being filled and the
+domain is out of reset. Two passes can wait. A closed pass starts when the walker is free, the store is not
 loading, and CONTROL.hold is clear.
 
 Node stream
@@ -99,7 +99,8 @@ Node stream
 ``stream_valid`` is high for one cycle for each flit, with ``stream_lane`` and
 ``stream_data``. There is no ready: a flit is sent only on a credit of its lane. After a core
 reset every lane has no credit. The network interface returns credits as one-cycle pulses,
-one bit a lane, and may return up to 16 a lane. For each lane the flits arrive in the order
+one bit a lane, and may return up to 16 a lane. The credit is taken when the flit is chosen
+for the output register, one or two cycles before ``stream_valid``. For each lane the flits arrive in the order
 of that peer's stream. The order between lanes is free.
 
 Registers
@@ -121,7 +122,8 @@ offset   register          type  fields
                                  3 core in reset, 26:16 loaded node count
 0x00C    ``ERRORS``        RO    4:0 OR of the error flags of every pass since the core
                                  reset, 5 credit_overflow
-0x010    ``PASSES``        RO    passes ended, with or without an error
+0x010    ``PASSES``        RO    passes ended, with or without an error, counted when the
+                                 walker commits the end entry
 0x014    ``NODES_TESTED``  RO    node addresses issued to the lanes, squashed ones included
 0x018    ``FLITS_SENT``    RO    flits sent on the stream
 0x01C    ``ISSUE_STALLS``  RO    cycles in which the current group had a child left to issue
@@ -130,8 +132,9 @@ offset   register          type  fields
 
 CONTROL resets to zero with the fabric domain. The counters are 32 bits, wrap, and are
 cleared by the core reset. Registers at 0x008 to 0x01C are copies that the status handshake
-refreshes continuously, at most about 20 core cycles old. While the core is in reset they read
-as zero, except STATUS bit 3.
+refreshes continuously, at most 40 core cycles old. From four fabric cycles after a core
+reset starts until the bank sees it end (within four fabric cycles after it ends) they read as
+zero, except STATUS bit 3, which reads one.
 
 Where requests meet
 -------------------
@@ -142,7 +145,9 @@ case                                      outcome
 node load during a walk                   ``load_ready`` stays low until no pass is in the walker or pack and
                                           the last payload has been read. The beat waits
 pass ready during a load                  the pass waits for the beat with ``load_last``
-pass ready and a beat in the same cycle   the beat is taken and the pass waits for the load
+pass ready and a beat in the same cycle   the beat is taken and the pass waits for the load.
+                                          A pass starts only one cycle after ``load_ready``
+                                          has fallen
 pass queued behind a load                 walks the tree that is loaded when it starts
 pass with no tree loaded                  ends at once, one end flit a lane with ``no_tree``
 AHB access during a core reset            completes at once. Status registers read zero, bit 3 of STATUS one.
@@ -150,9 +155,13 @@ AHB access during a core reset            completes at once. Status registers re
 AHB access in the first fabric cycles     the address phase is taken, ``ahb_hreadyout`` is low until the
 after a fabric reset                      domain is out of reset, then the transfer completes
 AHB access during a fabric reset          ignored, ``ahb_hreadyout`` high
+CONTROL read right after a CONTROL write  returns the written value (the write completes in
+                                          the read's address phase)
+load or pass beat at the first edge of    taken and dropped with the rest of the domain's state
+a core reset
 queue write and queue read                the write takes the port, the read waits for a free cycle
-credit returned while a flit is sent      the count stays the same
-credit above 16 (after the cycle's send)  dropped, ERRORS.credit_overflow set
+credit returned while a flit is chosen   the count stays the same
+credit above 16 (after the cycle's take)  dropped, ERRORS.credit_overflow set
 credit returned in the first cycle        counted
 after a core reset
 result-bus beat during a core reset       dropped

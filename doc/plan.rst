@@ -195,7 +195,9 @@ stage for every lane of the group's mask, in address order:
 
 A result with no descent commits its items. When the last child of the current group has
 returned without a descent, the walker pops the stack into the current group. When the stack
-is empty, the walk has ended and the walker commits an end entry for every lane of the pass.
+is empty, the walk has ended and the walker commits an end entry for every lane of the pass
+as soon as a result entry is free. The end entry is not reserved by the issue rule, so it
+waits for the sender to free an entry, which depends only on credits.
 The stack's top entry is held in registers, so a pop costs no read in the loop. The macro is
 read in the background to refill the top register and is written when a push finds the top
 register full. The 64 macro entries and the top register give 65 places. A pop is followed
@@ -219,9 +221,9 @@ Descents are counted for each pass. Before every descent the walker checks the n
 
 A valid tree descends each node at most once for each pass, so the last check never fires on
 one. It bounds a walk over overlapping child groups, which the first two checks allow and
-which could otherwise run for minutes. A failed check ends the pass at once: results in flight
-are squashed, the stack is discarded, and the end entry carries the flag in every lane's end
-flit. Items committed before the error have been sent or will be. A pass that starts with no
+which could otherwise run for minutes. A failed check ends the pass at once: the failing node commits no item, results in
+flight are squashed, the stack is discarded, and the end entry carries the flag in every
+lane's end flit. Every check that fails at that node sets its flag. Items committed before the error have been sent or will be. A pass that starts with no
 tree loaded ends at once with ``no_tree``. Every pass therefore ends within 1,024 descents.
 
 Pack
@@ -233,7 +235,8 @@ lost. A group of eight siblings with every lane's peer accepting each one stream
 issue stall, because eight entries are enough while the sender drains the buffer.
 
 The sender takes one item a cycle from the oldest entry, in lane order, and skips lanes with
-no item. An entry is freed when its last item is taken. The sender takes an item for lane L
+no item. An entry is freed when its last item is taken. The peer tag is copied from the pass
+buffer into the item when the sender takes it. The sender takes an item for lane L
 only when L's queue has a free place after counting the flits stored in it and every item for
 L that is already between the sender and the queue, whatever L's credit count. For a node
 item the sender reads the payload macro then, since pack is the only reader of the payload
@@ -247,13 +250,18 @@ queue macro is split statically into LANES queues of equal power-of-two depth (1
 of 3 or 4, 8 for 5 or 6), and is written and read through its one port, one access a cycle.
 A write from the path always takes the port. In a cycle without a write, a lane with a stored
 flit and a credit is read, taking lanes in turn, and the flit reaches the output register two
-cycles later. A lane's flits leave in the order the sender took them.
+cycles later. A lane's flits leave in the order the sender took them. Once a lane's queue holds flits,
+each of its flits costs a write and a read of the one port, so a lane that is served from its
+queue while the sender still supplies it streams at about half a flit a cycle. This is
+accepted, because the queues only fill while a peer is short of credits.
 
-The output sends at most one flit a cycle. A flit is sent only on a credit, which it uses.
+The output sends at most one flit a cycle. A flit is sent only on a credit of its lane. The
+credit is taken when the bypass is chosen or the queue read is issued, so two flits can never
+go out on one credit.
 Credits are counted per lane, start at zero after a core reset, and are returned as
 single-cycle pulses on ``stream_credit``, one bit a lane. The stated maximum is 16 a lane. A
-credit that would take a count above 16 sets ``credit_overflow`` in the register bank and is
-dropped. The credit input register and the counters take the reset port directly, so a pulse
+credit that would take a count above 16, after the credit taken in the same cycle, sets
+``credit_overflow`` in the register bank and is dropped. The credit input register and the counters take the reset port directly, so a pulse
 in the first cycle after the reset ends is counted.
 
 A pass buffer of the intake is freed, and its tags with it, when the sender takes the pass's
@@ -268,10 +276,13 @@ A load writes beats at consecutive addresses from 0 until the beat flagged last,
 From the first beat of a load until its last the store holds no tree.
 
 The store is either idle, loading or walking. A load in progress has priority: a pass that is
-ready in the intake waits for ``load_last``. In the idle state a ready pass starts at once,
-and ``load_ready`` falls in the next cycle and stays low until no pass is in the walker or
-pack and the last payload read has been made. A pass that is queued in the intake walks the
-tree that is loaded when it starts.
+ready in the intake waits for ``load_last``. In the idle state with a pass ready, and no beat
+taken in that cycle, ``load_ready`` falls at the next edge, and the pass starts one cycle
+after ``load_ready`` is low, so a beat and a root read never meet on a macro. The last beat's
+write therefore reaches the macro at least one cycle before the root read of the next pass.
+``load_ready`` stays low until no pass is in the walker, the sender has taken the last end
+item of every pass, and the payload read of the last node item has been made. A pass that is
+queued in the intake walks the tree that is loaded when it starts.
 
 Clocks, resets and modes
 ------------------------
@@ -317,14 +328,20 @@ fabric reset      clears the register bank, which then reads the core's values a
 both              each of the above
 ================  =======================================================================================
 
+A beat offered at the first edge of a core reset can still be taken, since the ready outputs
+are registers. It is dropped with the rest of the domain's state.
+
 The network interface, the sequencer, the tree-build block and the result bus's neighbours are
 reset with the core domain. The network interface returns its credits after the reset. The
 core takes the bank's control bits only between passes, so a pass in progress completes with
 the values it started with.
 
-Each domain sees the other's reset through a synchronized flag. The register bank answers
-accesses to core-domain registers at once, also during a core reset, from its own copies,
-which are zero while the core is in reset.
+Each domain sees the other's reset through a synchronized flag, which follows the reset's
+start and end within four cycles of its own clock. The register bank answers accesses to
+core-domain registers at once, also during a core reset, from its own copies, which are zero
+while the bank sees the core reset flag. The core's held snapshot takes no reset, because it
+is only read behind the acknowledge, so a core reset never changes it while the fabric copies
+it.
 
 Minimum reset lengths are set by the registered copies and by the other domain's
 synchronizer, which must see the reset before it ends:
@@ -333,7 +350,7 @@ synchronizer, which must see the reset before it ends:
 reset              minimum             derivation
 =================  ==================  ===============================================================
 ``core_rst_n``     16 core cycles      three core cycles of copies, and three fabric cycles (6.0 ns,
-                   (18.8 ns)           5.1 core cycles) for the fabric to see it, doubled for margin
+                   (18.8 ns)           5.1 core cycles) for the fabric to see it, with margin
 ``fabric_rst_n``   8 fabric cycles     three fabric cycles of copies, and three core cycles (3.5 ns,
                    (16.0 ns)           1.8 fabric cycles) for the core to see it, with margin
 =================  ==================  ===============================================================
@@ -355,14 +372,31 @@ fabric reset flag                 fabric to core      two-flop synchronizer
 
 The status handshake is four phase. The fabric raises the request, the core captures every
 counter and flag into a held snapshot and raises the acknowledge, the fabric copies the
-snapshot and drops the request, and the core drops the acknowledge. It runs continuously, so a
-register read returns values at most about 20 core cycles old. Both sides return the handshake
+snapshot and drops the request, and the core drops the acknowledge. It runs continuously. One
+loop takes at most four core and four fabric cycles on each side (about 25 ns), and the copy
+lags the capture by up to four fabric cycles, so a register read returns values at most 40
+core cycles (47 ns) old. Both sides return the handshake
 to idle while either domain is in reset.
+
+Clock tree
+----------
+
+``core_clk`` and ``fabric_clk`` enter at the middle of the north edge. The core tree's root
+buffer stands near the pin, its trunks run on M5 to M7 to the centres of the north macro row,
+the middle band and the south strip, and the leaf level is built from there. The insertion
+limit of 350 ps at SS is shared out as about 100 ps of trunk, 120 ps for a clock gate and its
+branch, and 100 ps of leaf buffering, with the rest in hand. Clock gates are chosen by their
+load and Vt (``ICGx2`` or stronger on the 128-flop result-pipe groups), because ``ICGx1`` at
+15 fF alone takes about 118 ps. The macro clock pins hang on the register tree rather than a
+tree of their own, so their 50 ps hold is met with few buffers. Skew at every core-clock sink,
+registers and macro pins, must stay within 80 ps. The fabric tree is small and only its own
+insertion matters for the AHB budgets.
 
 Sizing
 ------
 
-The cell count of the first synthesis sets LANES. Each lane adds about 2,700 cells and
+The cell count of the first synthesis sets LANES, as the value from 3 to 6 whose placed
+instance count comes nearest 48,000. Each lane adds about 2,700 cells and
 registers at synthesis. LANES = 4 is the planned value. The counts at the first synthesis are
 recorded in the table below, with the placed instance count that they gave.
 
@@ -409,9 +443,10 @@ Power
 
 The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh, with the supply pins
 on M9. Each macro is joined by M5 straps over its M4 supply pins. M7 carries only the vias
-between M6 and M8, so the M8 straps lie over the M6 straps and keep off the reserved M7
-tracks. Signals route on M2 to M7 and clock nets above the leaf level on M5 to M7. Static drop
-must stay within 3% of the supply on each rail, with 3 mW for each 256x128 and 64x256 macro
+between M6 and M8, so the M8 straps lie over the M6 straps. The via stacks through M7 are
+placed between the reserved M7 tracks, never on them. Signals route on M2 to M7 and clock nets above the leaf level on M5 to M7. Static drop
+must stay within 3% of the supply at the sign-off power corner (typical, 0.7 V, so 21 mV) on
+each rail, with 3 mW for each 256x128 and 64x256 macro
 and 0.5 mW for the stack, at the workload's power.
 
 Protocol models
