@@ -101,7 +101,9 @@ Node stream
 reset every lane has no credit. The network interface returns credits as one-cycle pulses,
 one bit a lane, and may return up to 16 a lane. The credit is taken when the flit is chosen
 for the output register, one or two cycles before ``stream_valid``. For each lane the flits arrive in the order
-of that peer's stream. The order between lanes is free.
+of that peer's stream. The order between lanes is free. The network interface must return each lane's
+credits without waiting for flits of another lane, because the sender takes items in one
+order for all lanes and a lane whose queue is full holds the others back.
 
 Registers
 ---------
@@ -139,31 +141,41 @@ zero, except STATUS bit 3, which reads one.
 Where requests meet
 -------------------
 
-========================================  =====================================================================
-case                                      outcome
-========================================  =====================================================================
-node load during a walk                   ``load_ready`` stays low until no pass is in the walker or pack and
-                                          the last payload has been read. The beat waits
-pass ready during a load                  the pass waits for the beat with ``load_last``
-pass ready and a beat in the same cycle   the beat is taken and the pass waits for the load.
-                                          A pass starts only one cycle after ``load_ready``
-                                          has fallen
-pass queued behind a load                 walks the tree that is loaded when it starts
-pass with no tree loaded                  ends at once, one end flit a lane with ``no_tree``
-AHB access during a core reset            completes at once. Status registers read zero, bit 3 of STATUS one.
-                                          A CONTROL write is stored
-AHB access in the first fabric cycles     the address phase is taken, ``ahb_hreadyout`` is low until the
-after a fabric reset                      domain is out of reset, then the transfer completes
-AHB access during a fabric reset          ignored, ``ahb_hreadyout`` high
-CONTROL read right after a CONTROL write  returns the written value (the write completes in
-                                          the read's address phase)
-load or pass beat at the first edge of    taken and dropped with the rest of the domain's state
-a core reset
-queue write and queue read                the write takes the port, the read waits for a free cycle
-credit returned while a flit is chosen   the count stays the same
-credit above 16 (after the cycle's take)  dropped, ERRORS.credit_overflow set
-credit returned in the first cycle        counted
-after a core reset
-result-bus beat during a core reset       dropped
-CONTROL written during a pass             taken when the pass ends
-========================================  =====================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - node load during a walk
+     - ``load_ready`` stays low until no pass is in the walker, the sender has taken the last end item of every pass and the last payload has been read. The beat waits
+   * - pass ready during a load
+     - the pass waits for the beat with ``load_last``
+   * - pass ready and a beat in the same cycle
+     - the beat is taken and the pass waits for the load. A pass starts only one cycle after ``load_ready`` has fallen
+   * - pass queued behind a load
+     - walks the tree that is loaded when it starts
+   * - pass with no tree loaded
+     - ends at once, one end flit a lane with ``no_tree``
+   * - load or pass beat at the first edge of a core reset
+     - taken and dropped with the rest of the domain's state
+   * - AHB access during a core reset
+     - completes at once. Status registers read zero and STATUS bit 3 one, from four fabric cycles after the reset starts. A CONTROL write is stored
+   * - AHB access in the first fabric cycles after a fabric reset
+     - the address phase is taken, ``ahb_hreadyout`` is low until the domain is out of reset, then the transfer completes
+   * - AHB access during a fabric reset
+     - ignored, ``ahb_hreadyout`` high
+   * - CONTROL read right after a CONTROL write
+     - returns the written value (the write completes in the read's address phase)
+   * - queue write and queue read
+     - the write takes the port, the read waits for a free cycle
+   * - credit returned while a flit is chosen
+     - the count stays the same
+   * - credit above 16 after the cycle's take
+     - dropped, ERRORS.credit_overflow set
+   * - credit returned in the first cycle after a core reset
+     - counted
+   * - result-bus beat during a core reset
+     - dropped
+   * - CONTROL written during a pass
+     - taken when the pass ends

@@ -155,18 +155,18 @@ opened, internal         no item, the walk descends for that peer
 Pipeline
 --------
 
-==========  =======  ===================================================================
-cycle       stage    work
-==========  =======  ===================================================================
-1           address  next-address mux, bank decode, address register at the macros
-2           read     the macro samples the address at the end of the cycle
-3           data     clock to output, bank mux, record register
-4           clamp    clamp and subtract per axis, round to 16 bits
-5           square   partial products and carry-save compression of each square
-6           compress three squares and the negated radius compressed to two rows
-7           sign     sign of the final add, which is the open bit of the lane
-8           decide   the walker takes the open bits and registers the next address
-==========  =======  ===================================================================
+=====  ========  ==================================================================
+cycle  stage     work
+=====  ========  ==================================================================
+1      address   next-address mux, bank decode, address register at the macros
+2      read      the macro samples the address at the end of the cycle
+3      data      clock to output, bank mux, record register
+4      clamp     clamp and subtract per axis, round to 16 bits
+5      square    partial products and carry-save compression of each square
+6      compress  three squares and the negated radius compressed to two rows
+7      sign      sign of the final add, which is the open bit of the lane
+8      decide    the walker takes the open bits and registers the next address
+=====  ========  ==================================================================
 
 From a node's address register to its first child's address register is seven cycles when
 the result buffer has room. The requirements allow nine, so two stages are in hand. A stage
@@ -199,8 +199,8 @@ is empty, the walk has ended and the walker commits an end entry for every lane 
 as soon as a result entry is free. The end entry is not reserved by the issue rule, so it
 waits for the sender to free an entry, which depends only on credits.
 The stack's top entry is held in registers, so a pop costs no read in the loop. The macro is
-read in the background to refill the top register and is written when a push finds the top
-register full. The 64 macro entries and the top register give 65 places. A pop is followed
+read in the cycle after a pop to refill the top register, which loads in the cycle after
+that, and the macro is written when a push finds the top register full. The 64 macro entries and the top register give 65 places. A pop is followed
 by at least seven cycles before the next push or pop, so refills never meet a push.
 
 Each committed result with at least one item takes one result entry. A result with no item
@@ -250,7 +250,7 @@ queue macro is split statically into LANES queues of equal power-of-two depth (1
 of 3 or 4, 8 for 5 or 6), and is written and read through its one port, one access a cycle.
 A write from the path always takes the port. In a cycle without a write, a lane with a stored
 flit and a credit is read, taking lanes in turn, and the flit reaches the output register two
-cycles later. A lane's flits leave in the order the sender took them. Once a lane's queue holds flits,
+cycles later. The lane counts as being read for those two cycles. A lane's flits leave in the order the sender took them. Once a lane's queue holds flits,
 each of its flits costs a write and a read of the one port, so a lane that is served from its
 queue while the sender still supplies it streams at about half a flit a cycle. This is
 accepted, because the queues only fill while a peer is short of credits.
@@ -358,17 +358,16 @@ reset              minimum             derivation
 Crossings
 ~~~~~~~~~
 
-================================  ==================  ============================================
-signal                            direction           scheme
-================================  ==================  ============================================
-control bits (hold, clear)        fabric to core      two-flop synchronizer per bit, used only
-                                                      between passes
-status request                    fabric to core      two-flop synchronizer
-status acknowledge                core to fabric      two-flop synchronizer
-status snapshot (counters, flags) core to fabric      held data, qualified by the acknowledge
-core reset flag                   core to fabric      two-flop synchronizer
-fabric reset flag                 fabric to core      two-flop synchronizer
-================================  ==================  ============================================
+==================================  ==============  ==================================================
+signal                              direction       scheme
+==================================  ==============  ==================================================
+control bits (hold, clear)          fabric to core  two-flop synchronizer per bit, used between passes
+status request                      fabric to core  two-flop synchronizer
+status acknowledge                  core to fabric  two-flop synchronizer
+status snapshot (counters, flags)   core to fabric  held data, qualified by the acknowledge
+core reset flag                     core to fabric  two-flop synchronizer
+fabric reset flag                   fabric to core  two-flop synchronizer
+==================================  ==============  ==================================================
 
 The status handshake is four phase. The fabric raises the request, the core captures every
 counter and flag into a held snapshot and raises the acknowledge, the fabric copies the
