@@ -165,7 +165,7 @@ Review of the changed plan
      - A pass starts in the cycle a first load beat is taken, and the write and the root read
        meet on bank 0.
      - medium
-     - a pass starts one cycle after ``load_ready`` has fallen
+     - a pass starts only in a cycle in which no beat is taken
      - ``races``
    * - R3-4
      - A core reset clears the status snapshot while the fabric copies it.

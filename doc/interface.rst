@@ -97,7 +97,7 @@ Node stream
 ~~~~~~~~~~~
 
 ``stream_valid`` is high for one cycle for each flit, with ``stream_lane`` and
-``stream_data``. There is no ready: a flit is sent only on a credit of its lane. After a core
+``stream_data``, which hold their last values while ``stream_valid`` is low. There is no ready: a flit is sent only on a credit of its lane. After a core
 reset every lane has no credit. The network interface returns credits as one-cycle pulses,
 one bit a lane, and may return up to 16 a lane. The credit is taken when the flit is chosen
 for the output register, one or two cycles before ``stream_valid``. For each lane the flits arrive in the order
@@ -132,8 +132,9 @@ offset   register          type  fields
                                  and the walker did not issue it
 =======  ================  ====  =========================================================
 
-CONTROL resets to zero with the fabric domain. The counters are 32 bits, wrap, and are
-cleared by the core reset. Registers at 0x008 to 0x01C are copies that the status handshake
+CONTROL resets to zero with the fabric domain. The counters are 32 bits, wrap, are cleared
+by the core reset, and count each event one cycle after it. CONTROL.clear holds only the four
+counters at zero. ERRORS stays set until a core reset. Registers at 0x008 to 0x01C are copies that the status handshake
 refreshes continuously, at most 40 core cycles old. From four fabric cycles after a core
 reset starts until the bank sees it end (within four fabric cycles after it ends) they read as
 zero, except STATUS bit 3, which reads one.
@@ -152,7 +153,7 @@ Where requests meet
    * - pass ready during a load
      - the pass waits for the beat with ``load_last``
    * - pass ready and a beat in the same cycle
-     - the beat is taken and the pass waits for the load. A pass starts only one cycle after ``load_ready`` has fallen
+     - the beat is taken and the pass waits for the load. A pass starts only in a cycle in which no beat is taken, and ``load_ready`` falls at the next edge
    * - pass queued behind a load
      - walks the tree that is loaded when it starts
    * - pass with no tree loaded
@@ -162,7 +163,7 @@ Where requests meet
    * - AHB access during a core reset
      - completes at once. Status registers read zero and STATUS bit 3 one, from four fabric cycles after the reset starts. A CONTROL write is stored
    * - AHB access in the first fabric cycles after a fabric reset
-     - the address phase is taken, ``ahb_hreadyout`` is low until the domain is out of reset, then the transfer completes
+     - the address phase is taken, ``ahb_hreadyout`` is low until the domain is out of reset, and the transfer completes one fabric cycle after that
    * - AHB access during a fabric reset
      - ignored, ``ahb_hreadyout`` high
    * - CONTROL read right after a CONTROL write

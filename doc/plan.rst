@@ -196,7 +196,7 @@ stage for every lane of the group's mask, in address order:
 A result with no descent commits its items. When the last child of the current group has
 returned without a descent, the walker pops the stack into the current group. When the stack
 is empty, the walk has ended and the walker commits an end entry for every lane of the pass
-as soon as a result entry is free. The end entry is not reserved by the issue rule, so it
+one cycle after the last result or the failure, as soon as a result entry is free. The end entry is not reserved by the issue rule, so it
 waits for the sender to free an entry, which depends only on credits.
 The stack's top entry is held in registers, so a pop costs no read in the loop. The macro is
 read in the cycle after a pop to refill the top register, which loads in the cycle after
@@ -276,10 +276,11 @@ A load writes beats at consecutive addresses from 0 until the beat flagged last,
 From the first beat of a load until its last the store holds no tree.
 
 The store is either idle, loading or walking. A load in progress has priority: a pass that is
-ready in the intake waits for ``load_last``. In the idle state with a pass ready, and no beat
-taken in that cycle, ``load_ready`` falls at the next edge, and the pass starts one cycle
-after ``load_ready`` is low, so a beat and a root read never meet on a macro. The last beat's
-write therefore reaches the macro at least one cycle before the root read of the next pass.
+ready in the intake waits for ``load_last``. In the idle state a ready pass starts in a cycle in which no beat is taken, and
+``load_ready`` falls at the next edge, so a beat and a root read never meet on a macro. A
+beat taken in the same cycle wins, and the pass waits for the load. The start therefore
+depends on ``load_valid`` in the same cycle, a path that the 530 ps input budget leaves about
+0.6 ns for.
 ``load_ready`` stays low until no pass is in the walker, the sender has taken the last end
 item of every pass, and the payload read of the last node item has been made. A pass that is
 queued in the intake walks the tree that is loaded when it starts.
@@ -333,8 +334,8 @@ are registers. It is dropped with the rest of the domain's state.
 
 The network interface, the sequencer, the tree-build block and the result bus's neighbours are
 reset with the core domain. The network interface returns its credits after the reset. The
-core takes the bank's control bits only between passes, so a pass in progress completes with
-the values it started with.
+core takes the bank's control bits only while the walker is idle (hold is sampled when a pass
+would start), so a pass in progress completes with the values it started with.
 
 Each domain sees the other's reset through a synchronized flag, which follows the reset's
 start and end within four cycles of its own clock. The register bank answers accesses to
