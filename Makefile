@@ -1,0 +1,112 @@
+include tools/tools.mk
+
+export TOP := let_builder
+FLOW_HOME ?= /opt/orfs/flow
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+FLOW_DIR := build/flow
+STAMP_DIR := $(FLOW_DIR)/stamps
+REPORT_DIR := $(FLOW_DIR)/reports
+export FLOW_DIR REPORT_DIR
+
+# sources from the design's file list
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+
+# kit: slow corner, RVT first
+VT_TAGS := RVT LVT SLVT
+LIBS_AT = $(foreach vt,$(VT_TAGS),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group)))
+MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_64x28
+export SLOW_LIB_FILES := $(call LIBS_AT,SS)
+export MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export ADDITIONAL_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export SYNTH_LIBS := $(SLOW_LIB_FILES)
+
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/ports.tcl constraints/environment.sdc constraints/budgets.sdc
+
+.PHONY: all synth floorplan grid place early equiv check-floorplan check-floorplan-bad picture clean FORCE
+all: place
+
+# stamps: a stage reruns when the content of its inputs changes
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum | cut -c1-64 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+$(STAMP_DIR)/synth.sha: FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+
+FLOOR_INPUTS := $(STAMP_DIR)/synth.sha flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/checks.tcl
+$(STAMP_DIR)/floorplan.sha: FORCE $(STAMP_DIR)/synth.sha
+	$(call stamp,$(FLOOR_INPUTS))
+
+GRID_INPUTS := $(STAMP_DIR)/floorplan.sha flow/setup.tcl flow/grid.tcl flow/checks.tcl
+$(STAMP_DIR)/grid.sha: FORCE $(STAMP_DIR)/floorplan.sha
+	$(call stamp,$(GRID_INPUTS))
+
+PLACE_INPUTS := $(STAMP_DIR)/grid.sha flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(SDC_FILES)
+$(STAMP_DIR)/place.sha: FORCE $(STAMP_DIR)/grid.sha
+	$(call stamp,$(PLACE_INPUTS))
+
+# synthesis
+synth: $(FLOW_DIR)/synth.v
+$(FLOW_DIR)/synth.v: $(STAMP_DIR)/synth.sha
+	@mkdir -p $(REPORT_DIR) $(FLOW_DIR)/stages
+	SYNTH_NETLIST=$@ SYNTH_STAGES=$(FLOW_DIR)/stages SYNTH_SDC=$(FUNC_SDC) SYNTH_REPORTS=$(REPORT_DIR) \
+	  $(SYNTH_RUN) > $(FLOW_DIR)/synth.log 2>&1 || (tail -30 $(FLOW_DIR)/synth.log; exit 1)
+	@grep -E 'FLOW-040|PROOF-001' $(FLOW_DIR)/synth.log || true
+
+# layout stages, each from the database of the one before
+floorplan: $(FLOW_DIR)/floorplan.odb
+$(FLOW_DIR)/floorplan.odb: $(STAMP_DIR)/floorplan.sha $(FLOW_DIR)/synth.v
+	$(PNR_RUN) -log $(FLOW_DIR)/floorplan.log flow/floorplan.tcl
+
+grid: $(FLOW_DIR)/grid.odb
+$(FLOW_DIR)/grid.odb: $(STAMP_DIR)/grid.sha $(FLOW_DIR)/floorplan.odb
+	$(PNR_RUN) -log $(FLOW_DIR)/grid.log flow/grid.tcl
+
+place: $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/place.odb: $(STAMP_DIR)/place.sha $(FLOW_DIR)/grid.odb
+	$(PNR_RUN) -log $(FLOW_DIR)/place.log flow/place.tcl
+
+clean:
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(STAMP_DIR)
+
+# equivalence of the placed netlist with the rtl, scan outputs taken off both sides
+EQUIV_DIR = $(realpath build)/flow/equiv
+export equiv_job
+equiv: $(FLOW_DIR)/place.odb
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_REF) $(EQUIV_DIR)/in/ref.v $(foreach lib,$(SLOW_LIB_FILES) $(MACRO_LIBS),--lib $(lib)) $(RTL_FILES)
+	sed -e 's/^\(\s*\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' -e '/^module $(TOP)/,/);/{/^\s*scan_out,\s*$$/d;s/,\s*scan_out\s*);/);/}' \
+	  $(FLOW_DIR)/place.v > $(EQUIV_DIR)/in/net.v
+	cp -r $(FLOW_DIR)/stages $(EQUIV_DIR)/in/stages
+	printf '%s\n' "$$equiv_job" > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml
+
+# early sign-off of the constraints and taps on the placed design
+early: $(FLOW_DIR)/place.odb
+	signoff run signoff/let_builder.toml --early $(FLOW_DIR)/place.def --out build/signoff-early
+
+# floorplan and scan targets on the saved designs, and once on a spoiled one
+CHECK_RUN = openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+check-floorplan: $(FLOW_DIR)/place.odb
+	CHECK_STAGE=floorplan CHECK_DEF=$(FLOW_DIR)/floorplan.def $(CHECK_RUN)
+	CHECK_STAGE=place CHECK_DEF=$(FLOW_DIR)/place.def $(CHECK_RUN)
+
+check-floorplan-bad: $(FLOW_DIR)/place.odb
+	@if CHECK_STAGE=place CHECK_DEF=$(FLOW_DIR)/place.def MUTATE=tests/cases/floorplan_turned_macro.tcl $(CHECK_RUN) > $(REPORT_DIR)/check_bad.log 2>&1; then \
+	  echo "check-floorplan passed a turned macro and a moved pin"; exit 1; \
+	else grep -E '^FAIL' $(REPORT_DIR)/check_bad.log; echo "check-floorplan failed the spoiled design, as it must"; fi
+
+# placement picture
+picture: doc/images/placement.png
+doc/images/placement.png: $(FLOW_DIR)/place.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=$@ openroad -exit -no_init -no_splash flow/picture.tcl

@@ -1,0 +1,13 @@
+# port groups by edge and protocol
+set result_inputs   [get_ports {result_in_*}]
+set result_outputs  [get_ports {result_out_*}]
+set stream_inputs   [get_ports {stream_credit*}]
+set stream_outputs  [get_ports {stream_valid stream_lane* stream_data*}]
+set load_inputs     [get_ports {load_valid load_last load_data*}]
+set load_outputs    [get_ports {load_ready}]
+set pass_inputs     [get_ports {pass_valid pass_data*}]
+set pass_outputs    [get_ports {pass_ready}]
+set ahb_inputs      [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set ahb_outputs     [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set scan_inputs     [get_ports {scan_in*}]
+set scan_outputs    [get_ports {scan_out*}]

@@ -1,0 +1,56 @@
+source flow/setup.tcl
+source flow/checks.tcl
+read_db $flow_dir/grid.odb
+set block [ord::get_db_block]
+
+read_sdc constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M2-M7
+check_constraints
+check_sdc_queries {constraints/func.sdc constraints/shift.sdc constraints/budgets.sdc constraints/environment.sdc constraints/ports.tcl}
+
+# first placement, then the chains by location
+global_placement -timing_driven -routability_driven -density 0.62
+source flow/scan_stitch.tcl
+check_constraints
+
+# place again with the chains, then buffer scan_en and the rest of the design rules
+global_placement -timing_driven -routability_driven -density 0.62 -incremental
+estimate_parasitics -placement
+repair_design -case_ports
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# placed timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {input_pin slew capacitance fanout} -digits 3 > $report_dir/place_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $report_dir/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_drv.rpt
+report_worst_slack -max -digits 3
+report_tns -digits 3
+check_supply_pins
+check_constraints
+
+# Vt mix of the placed instances
+set counts {}
+set placed 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TAPCELL* $master]} continue
+  incr placed
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master - vt]} { dict incr counts $vt }
+}
+puts "place: $placed placed instances, Vt mix $counts"
+set slvt_share [expr {100.0 * ([dict exists $counts SL] ? [dict get $counts SL] : 0) / $placed}]
+puts "place: SLVT share [format %.1f $slvt_share]%"
+if {$slvt_share > 35.0} { flow_fail "SLVT share above 35%" }
+
+set scan_en_loads [llength [[[$block findBTerm scan_en] getNet] getITerms]]
+puts "place: scan_en port drives $scan_en_loads pins"
+if {$scan_en_loads > 64} { flow_fail "scan_en has no buffer tree" }
+
+write_db $flow_dir/place.odb
+write_def $flow_dir/place.def
+write_verilog $flow_dir/place.v

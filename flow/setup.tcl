@@ -1,0 +1,14 @@
+set flow_dir $::env(FLOW_DIR)
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+
+# kit and macros
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEF) { read_lef $lef }
+foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
+
+# slow corner, macros last
+foreach lib $::env(SLOW_LIB_FILES) { read_liberty $lib }
+foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
+
+set_thread_count 8
