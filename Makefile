@@ -110,3 +110,28 @@ check-floorplan-bad: $(FLOW_DIR)/place.odb
 picture: doc/images/placement.png
 doc/images/placement.png: $(FLOW_DIR)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=$@ openroad -exit -no_init -no_splash flow/picture.tcl
+
+# murphi models, outside ci
+include formal/models.mk
+
+# continuous integration: every step runs, and the last line counts them
+CI_STEPS := model-test bench-signoff place check-floorplan check-floorplan-bad equiv early
+.PHONY: ci model-test bench-signoff $(addprefix ci-,$(CI_STEPS))
+
+model-test:
+	python3 model/test_model.py
+
+bench-signoff:
+	signoff run signoff/let_builder.toml --only lock,design,bench,mutants --out build/signoff-bench
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed+1)); result=passed; \
+	  else failed=$$((failed+1)); failures="$$failures $$step"; result=FAILED; fi; \
+	  echo "ci: $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	[ -z "$$failures" ] || echo "ci: failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
