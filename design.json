@@ -59,6 +59,7 @@
       "+test=figures",
       "+test=backpressure",
       "+test=malformed",
+      "+test=opening",
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=both_resets",

@@ -1,0 +1,279 @@
+"""Bit-exact reference of the let_builder opening test and walk."""
+
+from dataclasses import dataclass, field
+
+LANES = 4
+MAX_NODES = 1024
+STACK_PLACES = 65
+
+KIND_NODE = 1
+KIND_BUCKET = 2
+KIND_END = 3
+
+NO_TREE = 1 << 0
+CHILD_ORDER = 1 << 1
+CHILD_RANGE = 1 << 2
+STACK_FULL = 1 << 3
+WALK_BOUND = 1 << 4
+
+FLAG_NAMES = {
+    NO_TREE: "no_tree",
+    CHILD_ORDER: "child_order",
+    CHILD_RANGE: "child_range",
+    STACK_FULL: "stack_full",
+    WALK_BOUND: "walk_bound",
+}
+
+MASK24 = (1 << 24) - 1
+MASK34 = (1 << 34) - 1
+MASK128 = (1 << 128) - 1
+
+
+def bits(word, low, width):
+    return (word >> low) & ((1 << width) - 1)
+
+
+# formats
+
+@dataclass(frozen=True)
+class Record:
+    x: int
+    y: int
+    z: int
+    radius_sq: int
+    child_mask: int
+    pointer: int
+
+    @property
+    def leaf(self):
+        return self.child_mask == 0
+
+    @property
+    def bucket(self):
+        return self.pointer
+
+    @property
+    def child_base(self):
+        return self.pointer & 0x3FF
+
+    @property
+    def child_count(self):
+        return bin(self.child_mask).count("1")
+
+
+def unpack_record(word):
+    return Record(
+        x=bits(word, 0, 24),
+        y=bits(word, 24, 24),
+        z=bits(word, 48, 24),
+        radius_sq=bits(word, 72, 34),
+        child_mask=bits(word, 106, 8),
+        pointer=bits(word, 114, 14),
+    )
+
+
+def pack_record(x, y, z, radius_sq, child_mask, pointer):
+    assert 0 <= x <= MASK24 and 0 <= y <= MASK24 and 0 <= z <= MASK24
+    assert 0 <= radius_sq <= MASK34
+    assert 0 <= child_mask <= 0xFF
+    assert 0 <= pointer < 1 << 14
+    return x | y << 24 | z << 48 | radius_sq << 72 | child_mask << 106 | pointer << 114
+
+
+def load_beat(record, payload):
+    return (record & MASK128) | (payload & MASK128) << 128
+
+
+@dataclass(frozen=True)
+class Box:
+    lo: tuple
+    hi: tuple
+    tag: int
+
+
+def pack_pass_beat(box, last, reserved=0):
+    word = 0
+    for axis in range(3):
+        word |= (box.lo[axis] & MASK24) << (24 * axis)
+        word |= (box.hi[axis] & MASK24) << (72 + 24 * axis)
+    word |= (box.tag & 0xFF) << 144
+    word |= (1 if last else 0) << 152
+    word |= (reserved & 0x7F) << 153
+    return word
+
+
+def unpack_pass_beat(word):
+    lo = tuple(bits(word, 24 * axis, 24) for axis in range(3))
+    hi = tuple(bits(word, 72 + 24 * axis, 24) for axis in range(3))
+    return Box(lo, hi, bits(word, 144, 8)), bool(bits(word, 152, 1))
+
+
+def node_flit(tag, address, record_word, payload):
+    return KIND_NODE | (tag & 0xFF) << 2 | (address & 0x3FF) << 10 | bits(record_word, 0, 72) << 32 | (payload & MASK128) << 128
+
+
+def bucket_flit(tag, address, bucket):
+    return KIND_BUCKET | (tag & 0xFF) << 2 | (address & 0x3FF) << 10 | (bucket & 0x3FFF) << 32
+
+
+def end_flit(tag, flags):
+    return KIND_END | (tag & 0xFF) << 2 | (flags & 0x1F) << 32
+
+
+def describe_flit(flit):
+    kind = bits(flit, 0, 2)
+    tag = bits(flit, 2, 8)
+    address = bits(flit, 10, 10)
+    if kind == KIND_NODE:
+        return f"node tag {tag:#04x} address {address} payload {bits(flit, 128, 128):032x}"
+    if kind == KIND_BUCKET:
+        return f"bucket tag {tag:#04x} address {address} bucket {bits(flit, 32, 14):#06x}"
+    if kind == KIND_END:
+        names = [name for flag, name in FLAG_NAMES.items() if bits(flit, 32, 5) & flag]
+        return f"end tag {tag:#04x} flags {','.join(names) or 'none'}"
+    return f"bad kind {kind}"
+
+
+# opening test
+
+def axis_distance(centre, lo, hi):
+    if centre < lo:
+        return lo - centre
+    if centre > hi:
+        return centre - hi
+    return 0
+
+
+def distance_sum(record, box):
+    total = 0
+    for axis, centre in enumerate((record.x, record.y, record.z)):
+        rounded = axis_distance(centre, box.lo[axis], box.hi[axis]) >> 8
+        total += rounded * rounded
+    return total
+
+
+def opened(record, box):
+    return distance_sum(record, box) < record.radius_sq
+
+
+# walk
+
+@dataclass
+class Group:
+    address: int
+    left: int
+    mask: int
+
+
+@dataclass
+class WalkResult:
+    streams: list
+    flags: int = 0
+    descents: int = 0
+    tested: int = 0
+    order: list = field(default_factory=list)
+    doubts: list = field(default_factory=list)
+
+
+def lanes_of(mask):
+    return [lane for lane in range(LANES) if mask >> lane & 1]
+
+
+def walk(records, payloads, boxes):
+    """One pass over a loaded tree.
+
+    records and payloads are lists of 128-bit words at addresses 0 upwards (an
+    empty list means no tree is loaded). boxes has one Box for each lane of the
+    pass, lane 0 first. Returns the streams of LANES lanes, lanes without a box
+    having none.
+
+    doubts lists the places where the specification leaves the outcome open: more
+    than one check failing at one descent, or items of other lanes at a descent
+    point whose check fails. Cases used by the bench have none.
+    """
+    assert 1 <= len(boxes) <= LANES
+    assert len(records) == len(payloads) <= MAX_NODES
+    result = WalkResult(streams=[[] for _ in range(LANES)])
+    pass_mask = (1 << len(boxes)) - 1
+    count = len(records)
+
+    def commit(lane, flit):
+        result.streams[lane].append(flit)
+        result.order.append((lane, flit))
+
+    if count == 0:
+        result.flags = NO_TREE
+    else:
+        decoded = [unpack_record(word) for word in records]
+        current = Group(0, 1, pass_mask)
+        stack = []
+        while True:
+            if current.left == 0:
+                if not stack:
+                    break
+                current = stack.pop()
+                continue
+
+            address = current.address
+            record = decoded[address]
+            result.tested += 1
+            items = []
+            descend = 0
+            for lane in lanes_of(current.mask):
+                box = boxes[lane]
+                if not opened(record, box):
+                    items.append((lane, node_flit(box.tag, address, records[address], payloads[address])))
+                elif record.leaf:
+                    items.append((lane, bucket_flit(box.tag, address, record.bucket)))
+                else:
+                    descend |= 1 << lane
+
+            if not descend:
+                for lane, flit in items:
+                    commit(lane, flit)
+                current = Group(address + 1, current.left - 1, current.mask)
+                continue
+
+            push = current.left > 1
+            failed = 0
+            if record.child_base <= address:
+                failed |= CHILD_ORDER
+            if record.child_base + record.child_count - 1 >= count:
+                failed |= CHILD_RANGE
+            if push and len(stack) >= STACK_PLACES:
+                failed |= STACK_FULL
+            # the descent out of the root group counts like any other
+            if result.descents + 1 > count:
+                failed |= WALK_BOUND
+            if failed:
+                if bin(failed).count("1") > 1:
+                    result.doubts.append(f"address {address}: several checks fail at once ({failed:#x})")
+                if items:
+                    result.doubts.append(f"address {address}: lanes {[lane for lane, _ in items]} have items at a failing descent point")
+                result.flags = failed
+                break
+
+            for lane, flit in items:
+                commit(lane, flit)
+            result.descents += 1
+            if push:
+                stack.append(Group(address + 1, current.left - 1, current.mask))
+            current = Group(record.child_base, record.child_count, descend)
+
+    for lane in lanes_of(pass_mask):
+        commit(lane, end_flit(boxes[lane].tag, result.flags))
+    return result
+
+
+def walk_beats(tree_beats, pass_beats):
+    """walk() on node-load beats and pass beats as the ports carry them."""
+    tree_beats = tree_beats[:MAX_NODES]
+    records = [beat & MASK128 for beat in tree_beats]
+    payloads = [beat >> 128 & MASK128 for beat in tree_beats]
+    boxes = []
+    for beat in pass_beats:
+        box, last = unpack_pass_beat(beat)
+        boxes.append(box)
+        if last or len(boxes) == LANES:
+            break
+    return walk(records, payloads, boxes)

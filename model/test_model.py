@@ -1,0 +1,254 @@
+#!/usr/bin/env python3
+"""Unit checks of the let_builder reference model. Runs under pytest or as python3 model/test_model.py."""
+
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import let_model as lm
+
+FULL = lm.MASK24
+
+
+def record(x=0, y=0, z=0, radius_sq=0, child_mask=0, pointer=0):
+    return lm.unpack_record(lm.pack_record(x, y, z, radius_sq, child_mask, pointer))
+
+
+def box(lo, hi, tag=0):
+    return lm.Box(tuple(lo), tuple(hi), tag)
+
+
+# opening test
+
+def test_inside_box_opens_on_any_radius():
+    inside = record(0x1800, 0x1800, 0x1800, radius_sq=1)
+    area = box((0x1000,) * 3, (0x2000,) * 3)
+    assert lm.distance_sum(inside, area) == 0
+    assert lm.opened(inside, area)
+    assert not lm.opened(record(0x1800, 0x1800, 0x1800, radius_sq=0), area)
+
+
+def test_distance_rounds_toward_zero():
+    # x: 0x0A00 - 0x0300 = 0x0700, upper 16 bits 7, square 49
+    # z: 0x5000FF - 0x500000 = 0xFF, upper 16 bits 0
+    node = record(0x000300, 0x001000, 0x5000FF)
+    area = box((0x000A00, 0x000000, 0x000000), (0x100000, 0x100000, 0x500000))
+    assert lm.distance_sum(node, area) == 49
+    assert not lm.opened(record(0x000300, 0x001000, 0x5000FF, radius_sq=49), area)
+    assert lm.opened(record(0x000300, 0x001000, 0x5000FF, radius_sq=50), area)
+
+
+def test_each_axis_adds_its_square():
+    # 0x300 below on x (3), 0x4FF above on y (4), 0x5FF above on z (5): 9 + 16 + 25
+    node = record(0x1000, 0x24FF, 0x35FF)
+    area = box((0x1300, 0x1000, 0x1000), (0x2000, 0x2000, 0x3000))
+    assert lm.distance_sum(node, area) == 50
+
+
+def test_inverted_box_takes_the_first_rule_that_applies():
+    area = box((0x1000, 0, 0), (0x0100, FULL, FULL))
+    # below lo: lo - c = 0x0800, so 8 squared
+    assert lm.distance_sum(record(0x0800, 5, 5), area) == 64
+    # above lo and above hi: c - hi = 0x1F00, so 31 squared
+    assert lm.distance_sum(record(0x2000, 5, 5), area) == 961
+    # at lo: not below lo but above hi, so c - hi = 0x0F00
+    assert lm.distance_sum(record(0x1000, 5, 5), area) == 225
+
+
+def test_largest_sum_fits_34_bits_and_full_radius_opens():
+    far = box((FULL,) * 3, (FULL,) * 3)
+    node = record(0, 0, 0, radius_sq=lm.MASK34)
+    assert lm.distance_sum(node, far) == 3 * 0xFFFF * 0xFFFF
+    assert lm.distance_sum(node, far) < 1 << 34
+    assert lm.opened(node, far)
+
+
+# formats
+
+def test_record_fields():
+    word = lm.pack_record(0x123456, 0x654321, 0xABCDEF, 0x3_0000_0001, 0xA5, 0x3FFF)
+    assert word & 0xFFFFFF == 0x123456
+    assert word >> 24 & 0xFFFFFF == 0x654321
+    assert word >> 48 & 0xFFFFFF == 0xABCDEF
+    assert word >> 72 & lm.MASK34 == 0x3_0000_0001
+    assert word >> 106 & 0xFF == 0xA5
+    assert word >> 114 == 0x3FFF
+    decoded = lm.unpack_record(word)
+    assert decoded.child_base == 0x3FF and decoded.child_count == 4 and decoded.bucket == 0x3FFF
+
+
+def test_flits():
+    word = lm.pack_record(0x111111, 0x222222, 0x333333, 7, 0, 0x2ABC)
+    payload = (1 << 128) - 3
+    node = lm.node_flit(0xC3, 0x2F5, word, payload)
+    assert node & 3 == lm.KIND_NODE
+    assert node >> 2 & 0xFF == 0xC3
+    assert node >> 10 & 0x3FF == 0x2F5
+    assert node >> 20 & 0xFFF == 0
+    assert node >> 32 & (1 << 72) - 1 == 0x333333_222222_111111
+    assert node >> 104 & 0xFFFFFF == 0
+    assert node >> 128 == payload
+    bucket = lm.bucket_flit(0x01, 5, 0x2ABC)
+    assert bucket == 2 | 0x01 << 2 | 5 << 10 | 0x2ABC << 32
+    end = lm.end_flit(0xFF, lm.STACK_FULL | lm.WALK_BOUND)
+    assert end == 3 | 0xFF << 2 | 0x18 << 32
+
+
+def test_pass_beat():
+    area = box((1, 2, 3), (4, 5, 6), 0x9A)
+    beat = lm.pack_pass_beat(area, True, reserved=0x7F)
+    assert beat == 1 | 2 << 24 | 3 << 48 | 4 << 72 | 5 << 96 | 6 << 120 | 0x9A << 144 | 1 << 152 | 0x7F << 153
+    assert lm.unpack_pass_beat(beat) == (area, True)
+
+
+# walk
+
+def small_tree():
+    # 0: root, children 1..3
+    # 1: leaf, opened only for lane 0 (bucket), accepted for lane 1
+    # 2: internal, children 4..5, opened for both lanes
+    # 3: leaf, accepted for both lanes
+    # 4: leaf opened for both, 5: leaf accepted for both
+    words = [
+        lm.pack_record(0x100000, 0x100000, 0x100000, lm.MASK34, 0x07, 1),
+        lm.pack_record(0x080000, 0x080000, 0x080000, 5, 0, 0x1111),
+        lm.pack_record(0x100000, 0x100000, 0x100000, lm.MASK34, 0x81, 4),
+        lm.pack_record(0x900000, 0x900000, 0x900000, 0, 0, 0x3333),
+        lm.pack_record(0x100000, 0x100000, 0x100000, 1, 0, 0x0444),
+        lm.pack_record(0x100000, 0x100000, 0x100000, 0, 0, 0x0555),
+    ]
+    payloads = [0xA0 + address for address in range(len(words))]
+    return words, payloads
+
+
+def test_walk_depth_first_per_lane():
+    words, payloads = small_tree()
+    lane0 = box((0x080000,) * 3, (0x100000,) * 3, 0x10)
+    lane1 = box((0x100000,) * 3, (0x200000,) * 3, 0x20)
+    # lane 1: node 1 is 0x80000 below on each axis, 0x800 after rounding, so it is accepted
+    result = lm.walk(words, payloads, [lane0, lane1])
+    assert result.flags == 0
+    assert result.streams[0] == [
+        lm.bucket_flit(0x10, 1, 0x1111),
+        lm.bucket_flit(0x10, 4, 0x0444),
+        lm.node_flit(0x10, 5, words[5], payloads[5]),
+        lm.node_flit(0x10, 3, words[3], payloads[3]),
+        lm.end_flit(0x10, 0),
+    ]
+    assert result.streams[1] == [
+        lm.node_flit(0x20, 1, words[1], payloads[1]),
+        lm.bucket_flit(0x20, 4, 0x0444),
+        lm.node_flit(0x20, 5, words[5], payloads[5]),
+        lm.node_flit(0x20, 3, words[3], payloads[3]),
+        lm.end_flit(0x20, 0),
+    ]
+    assert result.streams[2] == [] and result.streams[3] == []
+    assert result.descents == 2
+
+
+def test_accepted_internal_node_is_not_checked():
+    words, payloads = small_tree()
+    words[2] = lm.pack_record(0x100000, 0x100000, 0x100000, 0, 0x81, 1)
+    result = lm.walk(words, payloads, [box((0,) * 3, (FULL,) * 3, 1)])
+    assert result.flags == 0
+    assert [flit & 3 for flit in result.streams[0]] == [2, 1, 1, 3]
+
+
+def test_no_tree():
+    result = lm.walk([], [], [box((0,) * 3, (1,) * 3, tag) for tag in (5, 6, 7)])
+    assert result.flags == lm.NO_TREE
+    assert result.streams[:3] == [[lm.end_flit(tag, lm.NO_TREE)] for tag in (5, 6, 7)]
+    assert result.streams[3] == []
+
+
+def test_self_and_back_pointers():
+    words, payloads = small_tree()
+    everything = [box((0,) * 3, (FULL,) * 3, 9)]
+    for base in (2, 1):
+        words[2] = lm.pack_record(0x100000, 0x100000, 0x100000, lm.MASK34, 0x01, base)
+        result = lm.walk(words, payloads, everything)
+        assert result.flags == lm.CHILD_ORDER
+        assert result.streams[0] == [lm.bucket_flit(9, 1, 0x1111), lm.end_flit(9, lm.CHILD_ORDER)]
+
+
+def test_child_range_counts_past_address_1023():
+    words, payloads = small_tree()
+    words[2] = lm.pack_record(0x100000, 0x100000, 0x100000, lm.MASK34, 0x03, 0x3FF)
+    result = lm.walk(words, payloads, [box((0,) * 3, (FULL,) * 3, 9)])
+    assert result.flags == lm.CHILD_RANGE
+    words[2] = lm.pack_record(0x100000, 0x100000, 0x100000, lm.MASK34, 0x03, 5)
+    assert lm.walk(words, payloads, [box((0,) * 3, (FULL,) * 3, 9)]).flags == lm.CHILD_RANGE
+    words[2] = lm.pack_record(0x100000, 0x100000, 0x100000, lm.MASK34, 0x03, 4)
+    assert lm.walk(words, payloads, [box((0,) * 3, (FULL,) * 3, 9)]).flags == 0
+
+
+def test_stack_holds_65_groups():
+    def ladder(levels):
+        words = [lm.pack_record(0, 0, 0, lm.MASK34, 0x07, 1)]
+        for level in range(levels):
+            words += [lm.pack_record(0, 0, 0, lm.MASK34, 0, level),
+                      lm.pack_record(0, 0, 0, lm.MASK34, 0x07, 1 + 3 * (level + 1)),
+                      lm.pack_record(0, 0, 0, lm.MASK34, 0, 0x100 + level)]
+        return words + [lm.pack_record(0, 0, 0, lm.MASK34, 0, 0)] * 3
+
+    everything = [box((0,) * 3, (FULL,) * 3, 1)]
+    full = ladder(65)
+    result = lm.walk(full, [0] * len(full), everything)
+    assert result.flags == 0
+    deeper = ladder(66)
+    result = lm.walk(deeper, [0] * len(deeper), everything)
+    assert result.flags == lm.STACK_FULL
+    assert [flit >> 32 & 0x3FFF for flit in result.streams[0][:-1]] == list(range(66))
+
+
+def test_walk_bound_on_overlapping_groups():
+    words = [lm.pack_record(0, 0, 0, lm.MASK34, 0x03, k + 1) for k in range(51)]
+    words += [lm.pack_record(0, 0, 0, lm.MASK34, 0, 51), lm.pack_record(0, 0, 0, lm.MASK34, 0, 52)]
+    result = lm.walk(words, [0] * len(words), [box((0,) * 3, (FULL,) * 3, 2)])
+    # root to 50 takes 51 descents, 50 again and 49 take two more; 50 under 49 would be the 54th
+    assert result.flags == lm.WALK_BOUND
+    assert result.descents == 53
+    assert [flit >> 10 & 0x3FF for flit in result.streams[0][:-1]] == [51, 52, 51, 51, 52]
+
+
+def test_load_stops_at_1024_beats_and_pass_at_lanes_beats():
+    beats = [lm.load_beat(lm.pack_record(0, 0, 0, 0, 0, address), address) for address in range(1030)]
+    area = box((0,) * 3, (1,) * 3, 3)
+    passes = [lm.pack_pass_beat(area, False)] * 6
+    result = lm.walk_beats(beats, passes)
+    assert [len(stream) for stream in result.streams] == [2] * lm.LANES
+
+
+def test_doubt_is_reported():
+    # node 2 points at itself, lane 0 descends it and lane 1 accepts it
+    words, payloads = small_tree()
+    words[2] = lm.pack_record(0x100000, 0x100000, 0x100000, 1, 0x01, 2)
+    near = box((0x100000,) * 3, (0x100000,) * 3, 1)
+    far = box((0x180000,) * 3, (0x180000,) * 3, 2)
+    result = lm.walk(words, payloads, [near, far])
+    assert result.flags == lm.CHILD_ORDER
+    assert result.doubts
+
+
+# case files
+
+def test_case_files_match_the_generator():
+    import gen_cases
+    assert gen_cases.main(["--check"]) == 0
+
+
+def main():
+    tests = [(name, test) for name, test in globals().items() if name.startswith("test_") and callable(test)]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+        except AssertionError as error:
+            failed += 1
+            print(f"FAILED {name}: {error}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
