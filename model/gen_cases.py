@@ -20,8 +20,9 @@ WORD_LIMIT = 8192
 # words (63:32), the step words follow it, and the data words come last. A load step holds kind 1
 # (7:0), its first data word (31:16), its beats (47:32), load_last on the final beat (48) and the
 # loaded node count (79:64). A pass step holds kind 2, its first data word, its beats, the step of
-# the tree that it walks (79:64, 0xFFFF for none), the end flags (87:80), for each lane L the first
-# expected flit (96 + 32L, 16 bits) and the number of flits (112 + 32L, 16 bits), and the model's
+# the tree that it walks (79:64, 0xFFFF for none), the end flags (87:80), the data word of its
+# lane table (111:96), which holds each lane L's first expected flit (32L + 15:32L) and number of
+# flits (32L + 31:32L + 16), and the model's
 # descents (239:224) and node results (255:240). The bench names steps by number, so a change to
 # the order of a suite needs the same change in the bench.
 class Suite:
@@ -62,10 +63,16 @@ class Suite:
         self.data.extend(beats)
         word = KIND_PASS | first << 16 | len(beats) << 32 | self.tree_step << 64 | result.flags << 80
         word |= result.descents << 224 | result.tested << 240
+        # lane table: one word after the beats, with each lane's first flit and count
+        table = len(self.data)
+        word |= table << 96
+        self.data.append(0)
+        lanes = 0
         for lane in range(lm.LANES):
             stream = result.streams[lane]
-            word |= len(self.data) << (96 + 32 * lane) | len(stream) << (112 + 32 * lane)
+            lanes |= len(self.data) << (32 * lane) | len(stream) << (16 + 32 * lane)
             self.data.extend(stream)
+        self.data[table] = lanes
         self.steps.append(word)
         sizes = [len(stream) for stream in result.streams]
         self.summary.append(f"step {step}: pass of {len(boxes)} on step {self.tree_step}, flits {sizes}, "
@@ -76,15 +83,20 @@ class Suite:
         offset = 1 + len(self.steps)
         header = len(self.steps) | (offset + len(self.data)) << 32
         steps = []
+        data = list(self.data)
         for word in self.steps:
             first = word >> 16 & 0xFFFF
             moved = (word & ~(0xFFFF << 16)) | (first + offset) << 16
             if word & 0xFF == KIND_PASS:
+                table = moved >> 96 & 0xFFFF
+                moved = (moved & ~(0xFFFF << 96)) | (table + offset) << 96
+                lanes = data[table]
                 for lane in range(lm.LANES):
-                    start = moved >> (96 + 32 * lane) & 0xFFFF
-                    moved = (moved & ~(0xFFFF << (96 + 32 * lane))) | (start + offset) << (96 + 32 * lane)
+                    start = lanes >> (32 * lane) & 0xFFFF
+                    lanes = (lanes & ~(0xFFFF << (32 * lane))) | (start + offset) << (32 * lane)
+                data[table] = lanes
             steps.append(moved)
-        words = [header, *steps, *self.data]
+        words = [header, *steps, *data]
         assert len(words) <= WORD_LIMIT, f"{self.name} has {len(words)} words"
         return words
 
@@ -208,7 +220,7 @@ def internal(rng, radius, mask, base):
 
 # suites
 
-def find_boxes(rng, tree, count, accept, tries=1000):
+def find_boxes(rng, tree, count, accept, tries=5000):
     for _ in range(tries):
         boxes = random_boxes(rng, count, tree)
         result = lm.walk_beats(tree, [lm.pack_pass_beat(box, False) for box in boxes])
@@ -267,8 +279,8 @@ def figures(rng):
 def backpressure(rng):
     suite = Suite("backpressure")
     suite.load(beats_of(octree(rng, 160), rng), note="large random tree")
-    pick_pass(suite, rng, lm.LANES, lambda sizes: min(sizes) >= 20 and max(sizes) <= 40, note="long streams")
-    pick_pass(suite, rng, lm.LANES, lambda sizes: min(sizes) >= 18 and max(sizes) <= 40, note="long streams")
+    pick_pass(suite, rng, lm.LANES, lambda sizes: min(sizes) >= 17 and max(sizes) <= 48, note="long streams")
+    pick_pass(suite, rng, lm.LANES, lambda sizes: min(sizes) >= 17 and max(sizes) <= 48, note="long streams")
 
     # node items and bucket items alternate in every lane
     records = [internal(rng, lm.MASK34, 0xFF, 1)]
@@ -415,7 +427,7 @@ def races(rng):
     beats_a, passes_a = fitting_tree(rng, 80, [(lm.LANES, lambda sizes: min(sizes) >= 20 and max(sizes) <= 36)])
     beats_b, passes_b = fitting_tree(rng, 80, [
         (lm.LANES, lambda sizes: min(sizes) >= 6 and max(sizes) <= 24),
-        (3, lambda sizes: min(sizes) >= 6 and max(sizes) <= 24),
+        (3, lambda sizes: min(sizes) >= 6 and 26 <= max(sizes) <= 40),
         (1, lambda sizes: 30 <= sizes[0] <= 50),
     ])
     suite.load(beats_a, note="tree A")

@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-LANES = 4
+LANES = 6
 MAX_NODES = 1024
 STACK_PLACES = 65
 

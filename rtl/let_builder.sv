@@ -1,7 +1,7 @@
 module let_builder
   import let_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 6
 ) (
   input  logic             core_clk,
   input  logic             core_rst_n,

@@ -2,8 +2,8 @@
 
 module let_builder_tb;
 
-  localparam int LANES = 4;
-  localparam int QUEUE_DEPTH = 16;
+  localparam int LANES = 6;
+  localparam int QUEUE_DEPTH = 8;
   localparam int CREDIT_MAX = 16;
   localparam int WORDS = 8192;
   localparam int PLACES = 4096;
@@ -237,12 +237,16 @@ module let_builder_tb;
     return int'(step_word(step)[87:80]);
   endfunction
 
+  function automatic logic [255:0] step_lanes(input int step);
+    return suite_mem[int'(step_word(step)[111:96])];
+  endfunction
+
   function automatic int step_lane_first(input int step, input int lane);
-    return int'(step_word(step)[96 + 32 * lane +: 16]);
+    return int'(step_lanes(step)[32 * lane +: 16]);
   endfunction
 
   function automatic int step_lane_count(input int step, input int lane);
-    return int'(step_word(step)[112 + 32 * lane +: 16]);
+    return int'(step_lanes(step)[16 + 32 * lane +: 16]);
   endfunction
 
   function automatic int step_descents(input int step);
