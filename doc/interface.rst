@@ -3,7 +3,7 @@ let_builder interface
 
 This manual gives what is seen at the ports and registers of ``let_builder``. Formats of
 records, beats and flits, the opening test and the walk are given in the specification
-(*let_builder specification*, sections Formats, Opening test and Walk). ``LANES`` is 4.
+(*let_builder specification*, sections Formats, Opening test and Walk). ``LANES`` is 6.
 
 Ports
 -----
@@ -81,7 +81,8 @@ Node load
 ~~~~~~~~~
 
 Beats are written at addresses 0, 1, 2 and on, until the beat with ``load_last`` or the
-1,024th beat. ``load_ready`` is low during a core reset and until the domain is out of reset,
+1,024th beat. ``load_ready`` is low during a core reset and at the first two rising edges after it ends
+(a beat can be taken at the third),
 while a pass is in the walker or pack, and while a pass that is ready in the intake has taken
 the store. A beat that arrives while ``load_ready`` is low waits.
 
@@ -90,7 +91,9 @@ Pass intake
 
 Beats fill one pass buffer, lane 0 first. The beat with the last flag, or the LANES-th beat,
 closes the pass. ``pass_ready`` is high while a pass buffer is free or being filled and the
-domain is out of reset. Two passes can wait. A closed pass starts when the walker is free, the store is not
+domain is out of reset. There are two pass buffers: one can hold the pass that is walking or
+still in pack, the other a pass that waits. A pass can start in the cycle after its closing
+beat. A closed pass starts when the walker is free, the store is not
 loading, and CONTROL.hold is clear.
 
 Node stream
@@ -134,7 +137,7 @@ offset   register          type  fields
 
 CONTROL resets to zero with the fabric domain. The counters are 32 bits, wrap, are cleared
 by the core reset, and count each event one cycle after it. CONTROL.clear holds only the four
-counters at zero. ERRORS stays set until a core reset. Registers at 0x008 to 0x01C are copies that the status handshake
+counters at zero. ERRORS, ``credit_overflow`` included, stays set until a core reset. Registers at 0x008 to 0x01C are copies that the status handshake
 refreshes continuously, at most 40 core cycles old. From four fabric cycles after a core
 reset starts until the bank sees it end (within four fabric cycles after it ends) they read as
 zero, except STATUS bit 3, which reads one.

@@ -217,7 +217,8 @@ Descents are counted for each pass. Before every descent the walker checks the n
 * the last child, child base plus popcount(mask) minus one, must be below the loaded node
   count (``child_range``),
 * the push, if any, must find a free stack place (``stack_full``),
-* the descent count must stay at or below the loaded node count (``walk_bound``).
+* the descent count, the descent out of the root included, must stay at or below the loaded
+  node count (``walk_bound``).
 
 A valid tree descends each node at most once for each pass, so the last check never fires on
 one. It bounds a walk over overlapping child groups, which the first two checks allow and
@@ -395,22 +396,27 @@ insertion matters for the AHB budgets.
 Sizing
 ------
 
-The cell count of the first synthesis sets LANES, as the value from 3 to 6 whose placed
-instance count comes nearest 48,000. Each lane adds about 2,700 cells and
-registers at synthesis. LANES = 4 is the planned value. The counts at the first synthesis are
-recorded in the table below, with the placed instance count that they gave.
+LANES is set from the first synthesis as the value from 3 to 6 whose placed instance count
+comes nearest the planned 48,000. Each lane adds about 2,300 cells at synthesis and about 3,300
+placed instances with its buffers. The first placements (*Runs*, records r01 and r02) gave:
+
+==============================  ==============  ==============
+figure                          LANES 4         LANES 6
+==============================  ==============  ==============
+cells at synthesis              25,450          31,377
+registers                       7,412           8,680
+placed instances, no taps       28,213          34,844
+worst setup slack at SS         +43.7 ps        +52.7 ps
+==============================  ==============  ==============
+
+No value in the range reaches 48,000 before the clock tree and hold repair, so LANES is 6, the
+nearest. The remaining difference is not filled, because every cell must serve the function.
 
 The result buffer of 16 entries covers a group of eight siblings and the results in flight.
 The stack of 65 places covers a 24-level octree with room for malformed trees up to the
-``stack_full`` check. A stack entry takes 13 + LANES bits of the macro's 28. With LANES of 3 or
-4 each lane's queue holds 16 flits, which with the credit maximum of 16 lets a lane buffer a
-whole credit window.
-
-=====================================  ============  ============================================
-figure                                 value         source
-=====================================  ============  ============================================
-LANES                                  4             planned value, see the table of runs
-=====================================  ============  ============================================
+``stack_full`` check. A stack entry takes 13 + LANES = 19 bits of the macro's 28. With LANES of
+6 each lane's queue holds 8 flits (48 of the macro's 64 words are used). A lane's credits can
+then exceed its queue depth, which the sender's take rule allows for.
 
 Floorplan
 ---------
@@ -418,8 +424,10 @@ Floorplan
 The outline is a rectangle, 2 wide by 3 tall. The core is sized so that standard cells, taps
 and macros fill 46% of it at the floorplan, after synthesis with scan flops and before the
 clock tree and repair. The macros take 12,880 um2 (eight 16.72 by 84.0 um, one 33.25 by 46.8
-and one 14.63 by 6.0). With an estimated 6,000 um2 of cells the core is about 165 by 248 um.
-The first synthesis replaces the estimate, and the outline is frozen with the RTL.
+and one 14.63 by 6.0). The plan's estimate of 6,000 um2 of cells gave a core of about 165 by
+248 um. At LANES 6 the first synthesis gave 5,584 um2 of cells (flops counted as their scan
+twins) and 177 um2 of taps, and the floorplan script derived a core of 163.8 by 247.3 um
+(40,520 um2) in a die of 166.4 by 249.5 um (run r02). The outline is frozen with the RTL.
 
 The record macros stand in a row along the north edge as two facing pairs (``MY`` and
 ``R0``), so that each pair's pins face a shared channel of about 15 um with the bank mux and
@@ -463,17 +471,19 @@ Verification
 ------------
 
 The top-level testbench checks every lane's stream flit by flit against the reference model
-(``model/``). Its runs and the findings of the design review that each one covers are listed
-in the design review table. The bench prints these figures:
+(``model/``). Its runs and the review findings that each one covers are listed in the
+*let_builder design review*. The bench prints these figures:
 
 ==========================  ======  =========================================================================
 figure                      limit   definition
 ==========================  ======  =========================================================================
 ``descent_cycles``          9       difference of the times to the first flit of chain trees (one child per
-                                    level) at two depths, started from idle, divided by the difference in depth
+                                    level) at two depths, started from idle, divided by the difference in
+                                    depth and rounded up
 ``sibling_stall_cycles``    0       the issue-stall counter over a group of eight siblings that every lane's
                                     peer accepts, with ample credit
-``stream_gap_cycles``       1       the largest gap between consecutive flits of that group's stream
+``stream_gap_cycles``       1       the largest gap in cycles between consecutive node flits of that group's
+                                    stream, end flits left out (back to back is 1)
 ==========================  ======  =========================================================================
 
 The issue-stall counter counts cycles in which the current group had a child left to issue
