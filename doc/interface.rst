@@ -100,7 +100,8 @@ Node stream
 ~~~~~~~~~~~
 
 ``stream_valid`` is high for one cycle for each flit, with ``stream_lane`` and
-``stream_data``, which hold their last values while ``stream_valid`` is low. There is no ready: a flit is sent only on a credit of its lane. After a core
+``stream_data``, which hold their last values while ``stream_valid`` is low, except in the
+first cycles of a core reset. There is no ready: a flit is sent only on a credit of its lane. After a core
 reset every lane has no credit. The network interface returns credits as one-cycle pulses,
 one bit a lane, and may return up to 16 a lane. The credit is taken when the flit is chosen
 for the output register, one or two cycles before ``stream_valid``. For each lane the flits arrive in the order

@@ -12,6 +12,8 @@ module let_builder_tb;
   localparam int KIND_LOAD = 1;
   localparam int KIND_PASS = 2;
   localparam int ERROR_LIMIT = 12;
+  localparam real PASS_DATA_NS = 0.590;
+  localparam real PASS_HOLD_NS = 0.050;
 
   localparam logic [11:0] REG_ID = 12'h000;
   localparam logic [11:0] REG_CONTROL = 12'h004;
@@ -181,6 +183,9 @@ module let_builder_tb;
   int log_cycle [LOG_PLACES];
   int log_kind [LOG_PLACES];
   bit flits_forbidden = 1'b0;
+  bit stream_held = 1'b0;
+  logic [2:0] held_lane = '0;
+  logic [255:0] held_data = '0;
   bit watch_load_ready = 1'b0;
   bit disturb_on = 1'b0;
   int load_job = -1;
@@ -352,10 +357,21 @@ module let_builder_tb;
 
   // core clock: checks and drives at the falling edge
 
+  // the output register may still load in the first cycles of a core reset, so the hold is checked outside it
+  function automatic void check_stream_hold();
+    if (!core_reset_sampled && stream_held && stream_valid === 1'b0 && (stream_lane !== held_lane || stream_data !== held_data))
+      error($sformatf("stream_lane or stream_data changed while stream_valid is low: lane %0d to %0d, data %s to %s", held_lane,
+                      stream_lane, describe(held_data), describe(stream_data)));
+    held_lane = stream_lane;
+    held_data = stream_data;
+    stream_held = 1'b1;
+  endfunction
+
   function automatic void check_stream();
     int lane;
     int place;
     logic [255:0] wanted;
+    check_stream_hold();
     if (core_reset_sampled) begin
       if (stream_valid !== 1'b0) error("stream_valid is not low in a core reset");
       return;
@@ -439,6 +455,10 @@ module let_builder_tb;
     stream_credit = pulses;
   endfunction
 
+  function automatic logic [159:0] pass_garbage();
+    return {$urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
   function automatic void drive_result_bus();
     for (int word = 0; word < 16; word++) result_in_data[32 * word +: 32] = $urandom;
     if (result_burst > 0) begin
@@ -464,6 +484,7 @@ module let_builder_tb;
     end
     drive_credits();
     drive_result_bus();
+    if (pass_valid !== 1'b1) pass_data = pass_garbage();
   end
 
   // fabric clock
@@ -676,6 +697,23 @@ module let_builder_tb;
     end
   endtask
 
+  // Pass data is garbage from just after the edge that takes a beat until the end of its 590 ps input
+  // budget, which lies after the falling edge, so a register that samples it on any other edge fails.
+  task automatic offer_pass_beat(input logic [159:0] beat);
+    real skew;
+    pass_data = pass_garbage();
+    skew = PASS_DATA_NS - core_period / 2.0;
+    #(skew > 0.002 ? skew : 0.002);
+    pass_data = beat;
+  endtask
+
+  task automatic pass_beat_taken();
+    @(posedge core_clk);
+    #(PASS_HOLD_NS);
+    pass_data = pass_garbage();
+    @(negedge core_clk);
+  endtask
+
   task automatic send_pass(input int step, input bit expecting = 1'b1, input int limit = 20000);
     int first;
     int beats;
@@ -686,7 +724,7 @@ module let_builder_tb;
     @(negedge core_clk);
     for (int beat = 0; beat < beats; beat++) begin
       pass_valid = 1'b1;
-      pass_data = suite_mem[first + beat][159:0];
+      offer_pass_beat(suite_mem[first + beat][159:0]);
       guard = 0;
       while (pass_ready !== 1'b1) begin
         @(negedge core_clk);
@@ -696,7 +734,7 @@ module let_builder_tb;
         pass_close_cycle = core_cycle + 1;
         if (expecting) expect_pass(step);
       end
-      @(negedge core_clk);
+      pass_beat_taken();
     end
     pass_valid = 1'b0;
   endtask
@@ -1398,7 +1436,7 @@ module let_builder_tb;
     for (int edge_number = 0; pass_beat < step_beats(7) || !decided; edge_number++) begin
       if (edge_number >= 4 && pass_beat < step_beats(7)) begin
         pass_valid = 1'b1;
-        pass_data = suite_mem[step_first(7) + pass_beat][159:0];
+        offer_pass_beat(suite_mem[step_first(7) + pass_beat][159:0]);
         if (pass_ready === 1'b1) begin
           if (pass_beat == step_beats(7) - 1) close = core_cycle + 1;
           pass_beat++;
