@@ -19,6 +19,7 @@ VT_TAGS := RVT LVT SLVT
 LIBS_AT = $(foreach vt,$(VT_TAGS),$(foreach group,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz,$(LIB_DIR)/asap7sc7p5t_$(group)))
 MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_64x28
 export SLOW_LIB_FILES := $(call LIBS_AT,SS)
+export FAST_LIB_FILES := $(call LIBS_AT,FF)
 export MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 export SC_LEF := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -29,7 +30,7 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/ports.tcl constraints/environment.sdc constraints/budgets.sdc
 
-.PHONY: all synth floorplan grid place early equiv check-floorplan check-floorplan-bad picture clean FORCE
+.PHONY: all synth floorplan grid place cts route eco gds views signoff signoff-slack routed-picture early equiv check-floorplan check-floorplan-bad picture clean FORCE
 all: place
 
 # stamps: a stage reruns when the content of its inputs changes
@@ -43,7 +44,7 @@ SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 $(STAMP_DIR)/synth.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
 
-FLOOR_INPUTS := $(STAMP_DIR)/synth.sha flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/checks.tcl
+FLOOR_INPUTS := $(STAMP_DIR)/synth.sha flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/checks.tcl flow/padding.tcl
 $(STAMP_DIR)/floorplan.sha: FORCE $(STAMP_DIR)/synth.sha
 	$(call stamp,$(FLOOR_INPUTS))
 
@@ -51,9 +52,22 @@ GRID_INPUTS := $(STAMP_DIR)/floorplan.sha flow/setup.tcl flow/grid.tcl flow/chec
 $(STAMP_DIR)/grid.sha: FORCE $(STAMP_DIR)/floorplan.sha
 	$(call stamp,$(GRID_INPUTS))
 
-PLACE_INPUTS := $(STAMP_DIR)/grid.sha flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl $(SDC_FILES)
+PLACE_INPUTS := $(STAMP_DIR)/grid.sha flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl flow/checks.tcl flow/padding.tcl $(SDC_FILES)
 $(STAMP_DIR)/place.sha: FORCE $(STAMP_DIR)/grid.sha
 	$(call stamp,$(PLACE_INPUTS))
+
+LATE_INPUTS := flow/corners.tcl flow/checks.tcl flow/timing.tcl flow/padding.tcl $(SDC_FILES)
+CTS_INPUTS := $(STAMP_DIR)/place.sha flow/clock.tcl $(LATE_INPUTS)
+$(STAMP_DIR)/cts.sha: FORCE $(STAMP_DIR)/place.sha
+	$(call stamp,$(CTS_INPUTS))
+
+ROUTE_INPUTS := $(STAMP_DIR)/cts.sha flow/route.tcl $(LATE_INPUTS)
+$(STAMP_DIR)/route.sha: FORCE $(STAMP_DIR)/cts.sha
+	$(call stamp,$(ROUTE_INPUTS))
+
+ECO_INPUTS := $(STAMP_DIR)/route.sha flow/eco.tcl $(LATE_INPUTS)
+$(STAMP_DIR)/eco.sha: FORCE $(STAMP_DIR)/route.sha
+	$(call stamp,$(ECO_INPUTS))
 
 # synthesis
 synth: $(FLOW_DIR)/synth.v
@@ -76,8 +90,56 @@ place: $(FLOW_DIR)/place.odb
 $(FLOW_DIR)/place.odb: $(STAMP_DIR)/place.sha $(FLOW_DIR)/grid.odb
 	$(PNR_RUN) -log $(FLOW_DIR)/place.log flow/place.tcl
 
+# clock trees, then timing repair with the tree's port budgets
+cts: $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/cts.odb: $(STAMP_DIR)/cts.sha $(FLOW_DIR)/place.odb
+	$(PNR_RUN) -log $(FLOW_DIR)/cts.log flow/clock.tcl
+
+# global and detailed route, fill; the routed DEF comes before any extraction
+route: $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/route.odb: $(STAMP_DIR)/route.sha $(FLOW_DIR)/cts.odb
+	$(PNR_RUN) -log $(FLOW_DIR)/route.log flow/route.tcl
+
+# last repairs on the routed design, and the sign-off DEF and netlist
+eco: $(FLOW_DIR)/eco.odb
+$(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.sha $(FLOW_DIR)/route.odb
+	$(PNR_RUN) -log $(FLOW_DIR)/eco.log flow/eco.tcl
+$(FLOW_DIR)/final.def: $(FLOW_DIR)/eco.odb
+
+# GDS: the DEF streamed with the kit's cells; the fakeram macros have no layout and stay empty
+GDS_DIR := $(FLOW_DIR)/gds
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
+	@mkdir -p $(GDS_DIR)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(GDS_DIR)/asap7.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(FLOW_DIR)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_DIR)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(GDS_DIR)/$(TOP).gds -rd tech_file=$(GDS_DIR)/asap7.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
+	@if grep -q '^\[ERROR\]' $(FLOW_DIR)/gds.log; then grep '^\[ERROR\]' $(FLOW_DIR)/gds.log; exit 1; fi
+	mv $(GDS_DIR)/$(TOP).gds $@
+
+# hand-off views, one session a corner
+views: $(FLOW_DIR)/views/$(TOP).lef
+$(FLOW_DIR)/views/$(TOP).lef: $(FLOW_DIR)/eco.odb flow/views.tcl
+	VIEW_CORNER=fast CORNER_LIB_FILES="$(FAST_LIB_FILES)" $(PNR_RUN) -log $(FLOW_DIR)/views_fast.log flow/views.tcl
+	VIEW_CORNER=slow CORNER_LIB_FILES="$(SLOW_LIB_FILES)" $(PNR_RUN) -log $(FLOW_DIR)/views_slow.log flow/views.tcl
+
+# sign-off: the whole run, or slack and electrical alone between layouts
+signoff: $(FLOW_DIR)/final.gds
+	signoff run signoff/let_builder.toml --out build/signoff
+
+signoff-slack: $(FLOW_DIR)/final.def
+	signoff run signoff/let_builder.toml --only slack,electrical --out build/signoff-slack
+
+# routed picture
+routed-picture: doc/images/routed.png
+doc/images/routed.png: $(FLOW_DIR)/final.def flow/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$@ openroad -exit -no_init -no_splash flow/routed_picture.tcl
+
 clean:
-	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(STAMP_DIR)
+	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.gds $(FLOW_DIR)/views $(STAMP_DIR)
 
 # equivalence of the placed netlist with the rtl, scan outputs taken off both sides
 EQUIV_DIR = $(realpath build)/flow/equiv

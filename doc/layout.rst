@@ -1,11 +1,13 @@
 let_builder layout
 ==================
 
-The block is laid out flat on ASAP7 by a make flow of four stages: synthesis, floorplan, power
-grid and placement. Each stage reads the database of the one before and saves its own under
-``build/flow``. A stage is redone only when the content of one of its inputs changes. The
-make targets and the tool behind each are listed in *Tools*, section Steps. The figures below
-are those of the first full RTL with ``LANES`` = 4.
+The block is laid out flat on ASAP7 by a make flow of eight stages: synthesis, floorplan, power
+grid, placement, clock tree, routing, ECO and GDS. Each stage reads the database of the one
+before and saves its own under ``build/flow``. A stage is redone only when the content of one of
+its inputs changes. The make targets and the tool behind each are listed in *Tools*, section
+Steps. The figures of the floorplan, grid and placement sections are those of the first full RTL
+with ``LANES`` = 4. Those of the clock tree, routing, ECO and GDS sections come from one make run
+of the flow at ``LANES`` = 6, on commit 9e4ee20 with the scripts of these sections added.
 
 .. image:: images/placement.png
    :width: 400
@@ -138,7 +140,11 @@ Placement
 ---------
 
 Global placement is timing and routability driven at a target density of 0.62, once before and
-once after the stitch. Design-rule repair, detailed placement and a placement improvement
+once after the stitch. During both runs each stage region carries a soft partial blockage of 25%.
+Without it the placer packed the result registers against the inner edge of their region, and
+global routing then overflowed the horizontal tracks there by up to 188 tracks on 172 gcell
+edges. The blockages are removed before detailed placement, because a DEF that holds them is
+refused by the DEF readers. Design-rule repair, detailed placement and a placement improvement
 follow. Timing is read at SS from the placed database with placement parasitics, ideal clocks,
 the scan flops, the clock gates, the derates and the uncertainties of the func constraints.
 
@@ -168,6 +174,146 @@ The flow stops with an error when check_setup reports an unconstrained endpoint,
 object query of the constraints matches nothing, when a macro is off the core, off the row
 grid, off track or overlaps another, when a supply pin is left open, when the SLVT share
 exceeds 35% or when ``scan_en`` has no buffer tree.
+
+Clock tree
+----------
+
+Both trees are built in one run of the tree builder from the placed design. The root buffer
+stands next to ``core_clk`` in the middle of the north edge. Trunk levels use ``BUFx12f`` and
+``BUFx16f`` in LVT, the leaf levels ``BUFx4``, ``BUFx6f`` and ``BUFx8`` in LVT, and the builder
+aims at 50 ps of slew at the sinks at SS and 40 ps of skew. Clock nets that reach no register or
+macro clock pin are routed on M5 to M7 only, with double spacing. Double width is not asked for,
+because the router writes a doubled width as taper and then drops the spacing as well. The macro
+clock pins stay on the register tree, so each macro is clocked within the skew of the registers
+around it.
+
+After the tree the constraints are read again with ``::clock_tree_built`` set, so the port
+budgets count from the mean clock arrival of the built tree. Timing is then repaired at SS and FF
+together, each corner with its own Liberty and the macros' typical views in both: setup to a
+margin of 10 ps, then hold to a margin of 8 ps. ``scan_en`` is left free during repair, so the
+shift paths through the SI pins get their hold buffers too. Detailed placement follows.
+
+Skew is taken over every clock pin of the clock's registers and macros, as the latest late
+arrival less the earliest early arrival, derates included. The stage stops with an error if the
+core skew exceeds 80 ps at either corner or the core insertion exceeds 350 ps at SS.
+
+=============================  =============  =============
+figure (after the ECO)         SS             FF
+=============================  =============  =============
+core sinks                     8,518          8,518
+core insertion                 178 to 236 ps  110 to 155 ps
+core skew                      57.7 ps        45.7 ps
+fabric sinks                   172            172
+fabric insertion               89 to 109 ps   52 to 66 ps
+fabric skew                    20.6 ps        14.3 ps
+=============================  =============  =============
+
+The builder resized the ``ICGx4`` gates of the RTL by their load: ``ICGx8DC`` on the eight
+result-pipe gates and ``ICGx2`` to ``ICGx6p67DC`` on the intake gates, mostly SLVT. Each gate
+takes 18 to 27 ps from CLK to GCLK at SS, well inside the 120 ps that the clock plan allows for a
+gate and its branch. Every gate's delay is listed in ``build/flow/reports/eco_tree.rpt``.
+
+Routing
+-------
+
+Signals route on M2 to M7, clock trunks on M5 to M7, and M8 and M9 carry only the supply grid.
+The reserved M7 tracks are routing blockages from the floorplan and stay free. Every layer keeps
+25% of its global-routing capacity in reserve for pin access.
+
+The routing stage runs global routing, then repairs slew, setup (5 ps margin) and hold (5 ps
+margin) on the global routes with ``scan_en`` free, legalizes, and updates the routes of the
+touched nets. Antennas are checked before and after detailed routing. The kit's technology LEF
+has no antenna rules, so both checks find nothing. Detailed routing is bounded to 64 iterations
+and 50 minutes. The rows are then filled with the kit's decap and filler cells of all three Vt,
+and the fill is joined to the supplies. The routed database and its DEF are written before any
+extraction, because extraction drops the router's patches. The stage then extracts with the
+platform's rules and writes ``build/flow/route.spef`` for the ECO.
+
+=============================  ==================================================
+figure                         value
+=============================  ==================================================
+global route, first pass       5 gcell edges over the reserve, by 1 track each
+global route, after repair     4 gcell edges over the reserve, by 1 track each
+router violations              0
+antenna violations             0
+setup at SS, routed            +75.6 ps before the ECO, +75.5 ps after
+hold, routed                   -2.0 ps before the ECO, +5.1 ps after
+instances with fill            140,425
+=============================  ==================================================
+
+The four edges left over the reserve lie at the pin edges of the queue macro (three) and of the
+payload macro of bank 1 (one). There the macro's M4 pins take every other track,
+and one gcell row holds one net more than 75% of its capacity. Real capacity is not exceeded, and
+detailed routing has no violation there.
+
+ECO
+---
+
+The ECO stage reads the routed database and the parasitics of the routing stage. If setup at
+either corner is under 0 ps or hold is under 3 ps, it removes the fill, repairs on the
+incremental global routes, legalizes, removes the wires of every net whose pins changed or moved,
+routes those nets again in detail and fills the rows anew. Otherwise it saves the routed design
+unchanged. In both cases it writes ``build/flow/eco.odb``, and the sign-off inputs
+``build/flow/final.def`` and ``build/flow/final.v`` before any extraction. In the run above it
+added 573 hold buffers and rerouted 1,112 nets.
+
+GDS and views
+-------------
+
+The GDS is streamed from ``final.def`` with KLayout and the stock flow's merge script, with the
+cell GDS of the three Vt libraries. The technology file is generated for each run from the
+platform's with the LEF paths counted from the DEF's folder, since a GDS streamed with wrong LEF
+paths loses its vias with warnings alone. The fakeram macros have no layout in the kit, so their
+cells stay empty in ``build/flow/final.gds`` and are black boxes at sign-off.
+
+The hand-off views are written to ``build/flow/views``, each corner in a session of its own with
+only that corner's Liberty loaded:
+
+==========================  ===============================================================
+file                        content
+==========================  ===============================================================
+``let_builder.lef``         abstract, every used layer blocked over the die
+``let_builder_slow.lib``    timing model at SS
+``let_builder_fast.lib``    timing model at FF
+``let_builder_slow.spef``   extracted parasitics (the kit has one RC set, so both agree)
+``let_builder_fast.spef``   extracted parasitics
+``let_builder.v``           netlist
+``let_builder.sdc``         func constraints as timed, with the built tree's budgets
+==========================  ===============================================================
+
+The models are timed from a copy of the func constraints without the ``set_driving_cell`` line,
+because a timing model counts the clock port's driving cell into every arc.
+
+.. image:: images/routed.png
+   :width: 400
+
+The routed picture is made from ``final.def`` by ``make routed-picture``, without supply wiring
+and fill.
+
+Sign-off
+--------
+
+The whole sign-off run on the layout above (``make signoff``) took 19 minutes and ended with a
+fail. Of its checks, 25 passed, among them routing, drc, lvs, ir, clocks and the func slack at
+every corner.
+
+=============================  ===============================================
+figure                         value
+=============================  ===============================================
+placed cells                   39,707
+utilization                    47.1%
+setup slack, func              +90.0 ps at SS, +252.4 ps at TT, +327.8 ps at FF
+hold slack, func               +23.3 ps at SS, +12.4 ps at TT, +2.8 ps at FF
+hold slack, shift              -52.8 ps at SS, -50.8 ps at TT, -51.2 ps at FF
+router violations              0
+static drop                    12.45 mV (1.78%)
+power                          64.0 mW, 51.7 mW of it in the macros
+=============================  ===============================================
+
+Two failures are open. In ``shift`` both trees run from the tester clock, so the paths from the
+register bank into the first stages of the fabric-to-core synchronizers are timed for hold, and
+they miss by 52 ps because the flow repairs hold under the func constraints alone. Of the ports,
+283 reach logic with no buffer in between, since no stage puts buffers on the ports yet.
 
 Constraints
 -----------

@@ -263,21 +263,7 @@ foreach cell [get_fanin -to [get_ports {stream_valid stream_lane* stream_data*}]
 }
 make_region stream_out [list [expr {[microns [$queue_box xMin]] - 10.0}] $core_y0 [expr {[microns [$queue_box xMax]] + 10.0}] [expr {$core_y0 + $stream_strip}]] $stream_flops
 
-# padding of one site beside every flop and every cell with four or more inputs
-set padded {}
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] ne "CORE"} continue
-    set inputs 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} { incr inputs }
-    }
-    set cell [get_lib_cells -quiet */[$master getName]]
-    if {$inputs >= 4 || ([llength $cell] && [get_property [lindex $cell 0] is_sequential])} { lappend padded [$master getName] }
-  }
-}
-set_placement_padding -masters $padded -left 1 -right 1
-puts "floorplan: padding on [llength $padded] masters"
+source flow/padding.tcl
 
 # one M7 track in five kept for the chip's own nets
 set m7 [[$db getTech] findLayer M7]

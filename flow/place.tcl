@@ -1,6 +1,7 @@
 source flow/setup.tcl
 source flow/checks.tcl
 read_db $flow_dir/grid.odb
+source flow/padding.tcl
 set block [ord::get_db_block]
 
 read_sdc constraints/func.sdc
@@ -10,6 +11,17 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 check_constraints
 check_sdc_queries {constraints/func.sdc constraints/shift.sdc constraints/budgets.sdc constraints/environment.sdc constraints/ports.tcl}
 
+# The placer packs the result registers against the inner edge of their regions, and the bus
+# then overflows the horizontal tracks there. A partial blockage over each stage region keeps
+# them spread. It is soft, because the region edges hold tap and end cells.
+foreach region [$block getRegions] {
+  if {[$region getName] ni {stage1 stage2}} continue
+  set box [lindex [$region getBoundaries] 0]
+  set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  $blockage setMaxDensity 25
+  $blockage setSoft
+}
+
 # first placement, then the chains by location
 global_placement -timing_driven -routability_driven -density 0.62
 source flow/scan_stitch.tcl
@@ -17,6 +29,11 @@ check_constraints
 
 # place again with the chains, then buffer scan_en and the rest of the design rules
 global_placement -timing_driven -routability_driven -density 0.62 -incremental
+
+# the partial blockages served the placer only, and a DEF with them is refused by the readers
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
+}
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

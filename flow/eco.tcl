@@ -1,0 +1,84 @@
+source flow/corners.tcl
+source flow/checks.tcl
+source flow/timing.tcl
+read_db $flow_dir/route.odb
+source flow/padding.tcl
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# parasitics that the route stage extracted after saving the routed database
+read_spef $flow_dir/route.spef
+report_slacks eco_start
+
+proc worst {side} {
+  with_output_to_variable text {report_worst_slack -$side -digits 3}
+  lindex [regexp -inline -- {-?[0-9.]+} $text] 0
+}
+
+# pins and places of every net, to find the nets that a repair touches
+proc net_shapes {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set shapes [$net getName] [lsort [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]
+    }]]
+  }
+  return $shapes
+}
+
+set setup_margin 0.0
+set hold_margin 3.0
+set start_setup [worst max]
+set start_hold [worst min]
+puts "eco: start setup $start_setup ps, hold $start_hold ps"
+if {$start_setup >= $setup_margin && $start_hold >= $hold_margin} {
+  puts "eco: nothing to repair"
+} else {
+  set before [net_shapes]
+  remove_fillers
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  if {$start_setup < $setup_margin} { repair_timing -setup -setup_margin 5 -max_passes 5 }
+  repair_timing -hold -hold_margin 5
+  set_case_analysis 0 [get_ports scan_en]
+  detailed_placement
+  check_placement -verbose
+
+  # wires of every net whose pins changed or moved go; the router rebuilds them
+  set after [net_shapes]
+  set touched 0
+  dict for {name pins} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+  }
+  puts "eco: $touched nets rerouted"
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 1800 -verbose 1
+
+  set fillers {}
+  foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fillers ${cell}_ASAP7_75t_$vt }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+}
+check_supply_pins
+
+# the sign-off inputs, before any extraction
+write_db $flow_dir/eco.odb
+write_def $flow_dir/final.def
+write_verilog $flow_dir/final.v
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+report_tree eco
+report_slacks eco
