@@ -22,6 +22,9 @@ EQUIV_REF = $(SYNTH) ref --top $(TOP) --remove-port scan_out -o
 # equivalence job, run in a real folder with its inputs one folder below
 comma := ,
 EQUIV_BUDGET_S := 1800
+# golden_x dont_care: an X of the RTL, such as a read past the last lane through a three-bit
+# lane index, may take any value in the netlist, as in sign-off's own comparison with the RTL.
+# With golden_x free, the LANES 6 netlist ended with no answer (INCONCLUSIVE) after 15 minutes.
 define equiv_job
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -30,7 +33,7 @@ verilog_design1_top: '$(TOP)'
 verilog_design2_top: '$(TOP)'
 liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SLOW_LIB_FILES) $(MACRO_LIBS),'$(lib)'))]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['core_clk', 'fabric_clk']
 control_rule: off
