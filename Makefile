@@ -103,7 +103,8 @@ $(FLOW_DIR)/route.odb: $(STAMP_DIR)/route.sha $(FLOW_DIR)/cts.odb
 # last repairs on the routed design, and the sign-off DEF and netlist
 eco: $(FLOW_DIR)/eco.odb
 $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.sha $(FLOW_DIR)/route.odb
-	$(PNR_RUN) -log $(FLOW_DIR)/eco.log flow/eco.tcl
+	ECO_MODE=func $(PNR_RUN) -log $(FLOW_DIR)/eco_func.log flow/eco.tcl
+	ECO_MODE=shift $(PNR_RUN) -log $(FLOW_DIR)/eco.log flow/eco.tcl
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/eco.odb
 
 # GDS: the DEF streamed with the kit's cells; the fakeram macros have no layout and stay empty
@@ -175,6 +176,9 @@ doc/images/placement.png: $(FLOW_DIR)/place.odb flow/picture.tcl
 
 # murphi models, outside ci
 include formal/models.mk
+
+# the project's own sign-off scripts
+include scripts/checks.mk
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := model-test bench-signoff place check-floorplan check-floorplan-bad equiv early

@@ -390,7 +390,10 @@ branch, and 100 ps of leaf buffering, with the rest in hand. Clock gates are cho
 load and Vt (``ICGx2`` or stronger on the 128-flop result-pipe groups), because ``ICGx1`` at
 15 fF alone takes about 118 ps. The macro clock pins hang on the register tree rather than a
 tree of their own, so their 50 ps hold is met with few buffers. Skew at every core-clock sink,
-registers and macro pins, must stay within 80 ps. The fabric tree is small and only its own
+registers and macro pins, must stay within 80 ps. The leaf level is every clock net that drives
+a sink: a register or macro clock pin, or the clock pin of a clock gate, which is a sink of the
+tree above it as the tree builder and the router treat it. Every other clock net routes on M5
+to M7 only. The fabric tree is small and only its own
 insertion matters for the AHB budgets.
 
 Sizing

@@ -1,19 +1,24 @@
 source flow/corners.tcl
 source flow/checks.tcl
 source flow/timing.tcl
-read_db $flow_dir/route.odb
+# func repairs setup and hold, then shift repairs hold in a session of its own, because the
+# crossings that func leaves without a hold check are timed in shift from one tester clock
+set eco_mode $::env(ECO_MODE)
+set eco_input [dict get {func route shift eco_func} $eco_mode]
+set eco_output [dict get {func eco_func shift eco} $eco_mode]
+read_db $flow_dir/$eco_input.odb
 source flow/padding.tcl
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$eco_mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M5-M7
 
 # parasitics that the route stage extracted after saving the routed database
-read_spef $flow_dir/route.spef
-report_slacks eco_start
+read_spef $flow_dir/$eco_input.spef
+report_slacks ${eco_output}_start
 
 proc worst {side} {
   with_output_to_variable text {report_worst_slack -$side -digits 3}
@@ -37,17 +42,18 @@ set setup_margin 0.0
 set hold_margin 3.0
 set start_setup [worst max]
 set start_hold [worst min]
-puts "eco: start setup $start_setup ps, hold $start_hold ps"
+puts "eco $eco_mode: start setup $start_setup ps, hold $start_hold ps"
+if {$eco_mode eq "shift"} { set start_setup $setup_margin }
 if {$start_setup >= $setup_margin && $start_hold >= $hold_margin} {
   puts "eco: nothing to repair"
 } else {
   set before [net_shapes]
   remove_fillers
   global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
+  if {$eco_mode eq "func"} { unset_case_analysis [get_ports scan_en] }
   if {$start_setup < $setup_margin} { repair_timing -setup -setup_margin 5 -max_passes 5 }
   repair_timing -hold -hold_margin 5
-  set_case_analysis 0 [get_ports scan_en]
+  if {$eco_mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
   detailed_placement
   check_placement -verbose
 
@@ -60,7 +66,7 @@ if {$start_setup >= $setup_margin && $start_hold >= $hold_margin} {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr touched
   }
-  puts "eco: $touched nets rerouted"
+  puts "eco $eco_mode: $touched nets rerouted"
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
   detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 1800 -verbose 1
 
@@ -75,10 +81,13 @@ if {$start_setup >= $setup_margin && $start_hold >= $hold_margin} {
 check_supply_pins
 
 # the sign-off inputs, before any extraction
-write_db $flow_dir/eco.odb
-write_def $flow_dir/final.def
-write_verilog $flow_dir/final.v
+write_db $flow_dir/$eco_output.odb
+if {$eco_mode eq "shift"} {
+  write_def $flow_dir/final.def
+  write_verilog $flow_dir/final.v
+}
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-report_tree eco
-report_slacks eco
+write_spef $flow_dir/$eco_output.spef
+report_tree $eco_output
+report_slacks $eco_output

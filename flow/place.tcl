@@ -34,6 +34,8 @@ global_placement -timing_driven -routability_driven -density 0.62 -incremental
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
 }
+# a buffer at every port, so no port meets logic directly and each sees one known load
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement

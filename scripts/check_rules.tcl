@@ -86,7 +86,7 @@ say "routed signal nets: $routed"
 # (a) clock nets above the leaf level on M5 to M7
 say ""
 say "rule (a): clock nets above the leaf level route on M5 to M7"
-say "  A leaf net drives at least one clock pin of a register or macro. Every other net of the"
+say "  A leaf net drives at least one clock pin of a register, macro or clock gate. Every other net of the"
 say "  core_clk and fabric_clk networks, from the port through buffers, inverters and clock gates,"
 say "  is above the leaf level. Leaf nets are not judged. A wire of a net above the leaf level on"
 say "  M8 or M9 is a miss. A wire on M1 to M4 is a miss unless it is a stub: at most 0.5 um long"

@@ -1,5 +1,6 @@
 # the clock network of a port: through buffers, inverters and clock gates down to
-# the clock pins of registers and macros, which are the sinks
+# the clock pins of registers and macros, which are the sinks. A net into a clock gate
+# is a leaf net of the tree above the gate, as it is to the tree builder and the router
 proc clock_walk {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   set found [dict create nets {} leaf_nets {} sinks {} others {} buffers 0 dummies 0 gates 0]
@@ -24,6 +25,7 @@ proc clock_walk {port} {
         set master [get_lib_cells -of_objects $cell]
         if {[string match ICG* [get_name $master]]} {
           dict incr found gates
+          set leaf 1
         } elseif {[get_property $master is_buffer] || [get_property $master is_inverter]} {
           dict incr found buffers
         } else {
