@@ -129,7 +129,7 @@ $(FLOW_DIR)/views/$(TOP).lef: $(FLOW_DIR)/eco.odb flow/views.tcl
 
 # sign-off: the whole run, or slack and electrical alone between layouts
 signoff: $(FLOW_DIR)/final.gds
-	signoff run signoff/let_builder.toml --out build/signoff
+	signoff run signoff/let_builder.toml --out build/signoff $(SIGNOFF_FLAGS)
 
 signoff-slack: $(FLOW_DIR)/final.def
 	signoff run signoff/let_builder.toml --only slack,electrical --out build/signoff-slack
@@ -188,7 +188,7 @@ model-test:
 	python3 model/test_model.py
 
 bench-signoff:
-	signoff run signoff/let_builder.toml --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run signoff/let_builder.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -421,6 +421,31 @@ The stack of 65 places covers a 24-level octree with room for malformed trees up
 6 each lane's queue holds 8 flits (48 of the macro's 64 words are used). A lane's credits can
 then exceed its queue depth, which the sender's take rule allows for.
 
+RTL freeze
+----------
+
+The RTL is frozen at the RTL of commit 518836d (``LANES`` = 6). Later changes to ``rtl/`` need
+a reason from a report, a review or a failing test, and are entered in the table of runs. The
+testbench reaches 100% of the RTL's lines and 99.4% of its branches, and coverage runs in CI
+from the freeze on.
+
+The outline follows from 46% utilization at the floorplan:
+
+=====================================  ==============================
+figure                                 value
+=====================================  ==============================
+standard cells, flops as scan twins    5,584 um2
+taps                                   177 um2
+macros                                 12,880 um2
+sum over 0.46                          40,524 um2
+core (2:3, on the row and track grid)  163.836 by 247.320 um, 40,520 um2
+die                                    166.352 by 249.528 um, 41,510 um2
+utilization at the floorplan           46.0%
+=====================================  ==============================
+
+The core height moves in steps of 2.16 um, so that the macros' M4 pins stay on track, and the
+floorplan script narrows the core inside the first die that keeps the share at or below 46%.
+
 Floorplan
 ---------
 

@@ -1,0 +1,22 @@
+name,figure,value
+let_builder,bench_descent_cycles,7
+let_builder,bench_sibling_stall_cycles,0
+let_builder,bench_stream_gap_cycles,1
+let_builder,bench_workload_cycles,3618
+let_builder,bench_workload_end_ns,4292
+let_builder,bench_workload_flits_sent,1862
+let_builder,bench_workload_nodes_tested,816
+let_builder,bench_workload_start_ns,36
+let_builder,cell_area_um2,6106.19
+let_builder,core_area_um2,40519.9
+let_builder,die_area_um2,41509.5
+let_builder,excepted_endpoints,324
+let_builder,exceptions,6
+let_builder,hold_slack_ns,0.007926
+let_builder,max_delays_ns,1.176
+let_builder,period_ns,1.176
+let_builder,power_mw,65.1888
+let_builder,setup_slack_ns,0.079798
+let_builder,synth_cells,31367
+let_builder,timed_endpoints,39110
+let_builder,wire_length_um,450196
