@@ -130,6 +130,7 @@ $(FLOW_DIR)/views/$(TOP).lef: $(FLOW_DIR)/eco.odb flow/views.tcl
 # sign-off: the whole run, or slack and electrical alone between layouts
 signoff: $(FLOW_DIR)/final.gds
 	signoff run signoff/let_builder.toml --out build/signoff $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory -k checks
 
 signoff-slack: $(FLOW_DIR)/final.def
 	signoff run signoff/let_builder.toml --only slack,electrical --out build/signoff-slack
@@ -170,8 +171,8 @@ check-floorplan-bad: $(FLOW_DIR)/place.odb
 	else grep -E '^FAIL' $(REPORT_DIR)/check_bad.log; echo "check-floorplan failed the spoiled design, as it must"; fi
 
 # placement picture
-picture: doc/images/placement.png
-doc/images/placement.png: $(FLOW_DIR)/place.odb flow/picture.tcl
+picture: $(FLOW_DIR)/placement.png
+$(FLOW_DIR)/placement.png: $(FLOW_DIR)/place.odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW_DIR)/place.def PICTURE_PNG=$@ openroad -exit -no_init -no_splash flow/picture.tcl
 
 # murphi models, outside ci

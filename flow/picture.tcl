@@ -13,4 +13,4 @@ set options {
 }
 set arguments {}
 foreach {control value} $options { lappend arguments -display_option [list $control $value] }
-save_image -width 480 {*}$arguments $::env(PICTURE_PNG)
+save_image -width 800 {*}$arguments $::env(PICTURE_PNG)
