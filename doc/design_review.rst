@@ -236,3 +236,34 @@ Review of the changed plan
      - low
      - wording corrected. 16 cycles still covers both domains
      - ``both_resets``
+
+Results
+-------
+
+The runs named above gave these results on the frozen RTL (commit 518836d) and the layout of
+record r04 in the table of runs.
+
+=============================================  =================================================
+test or run                                    result
+=============================================  =================================================
+bench ``workload``, ``opening``                pass
+bench ``figures``                              pass: ``descent_cycles`` 7, ``sibling_stall_cycles``
+                                               0, ``stream_gap_cycles`` 1
+bench ``backpressure``, ``malformed``          pass
+bench ``core_reset``, ``fabric_reset``,        pass
+``both_resets``, ``crossing``
+bench ``races``                                pass
+Murphi walker and link models                  pass (1,052,450 and 242,586 states), and each
+                                               fails on its broken rule
+early sign-off run on the placed layout        pass
+placed timing at SS                            +52.7 ps (run r02), +79.8 ps routed (r04)
+whole sign-off run                             SIGNOFF PASS (r04)
+floorplan check                                pass, and fails on a turned macro
+skew and insertion script                      pass: 41.0 ps and 154 ps at SS (r04)
+rule-check script                              rule (a) fails with 34 clock wire pieces on M2 to
+                                               M4, rules (b) and (c) pass (r04)
+=============================================  =================================================
+
+The bench ran in Verilator, as the sign-off command runs it, and in the simulator at two seeds.
+In ``both_resets`` the two resets are held at their minimum lengths together, with a start
+offset drawn at random from 0 to 12 core cycles, so a start at the same instant is not forced.

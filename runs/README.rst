@@ -45,7 +45,34 @@ says otherwise. A record of each run that decided something is in this folder.
      - not routed
      - 40,520
 
+   * - r03
+     - 9e4ee20 with the first clock, route and ECO scripts
+     - whole sign-off, FAIL
+     - 6
+     - 31,367
+     - 39,707
+     - +90.0 (SS, routed, extracted)
+     - 0
+     - -52.8 (shift, SS)
+     - 4 edges over the 25% reserve
+     - 0
+     - 40,520
+   * - r04
+     - layout 42d9aa7, sign-off afd6612
+     - whole sign-off, PASS
+     - 6
+     - 31,367
+     - 41,182
+     - +79.8 (SS, routed, extracted)
+     - 0
+     - +7.9 (FF)
+     - not read
+     - 0
+     - 40,520
+
 Records
 -------
 
 * *r01 and r02: first placement and the choice of LANES* (``r02_lanes.rst``)
+* *r03: first whole sign-off* (``r03_first_signoff.rst``)
+* *r04: port buffers, shift hold and padding* (``r04_signoff_pass.rst``)
