@@ -5,14 +5,15 @@ The block is laid out flat on ASAP7 by a make flow of eight stages: synthesis, f
 grid, placement, clock tree, routing, ECO and GDS. Each stage reads the database of the one
 before and saves its own under ``build/flow``. A stage is redone only when the content of one of
 its inputs changes. The make targets and the tool behind each are listed in *Tools*, section
-Steps. The figures of the floorplan, grid and placement sections are those of the first full RTL
-with ``LANES`` = 4. Those of the clock tree, routing, ECO and GDS sections come from one make run
-of the flow at ``LANES`` = 6, on commit 9e4ee20 with the scripts of these sections added.
+Steps. The figures come from the make run of record r04 in the table of runs (commit 42d9aa7,
+``LANES`` = 6), unless a table names another run. The flow from synthesis to the hand-off views
+took 82 s on 8 threads.
 
-.. image:: images/placement.png
+.. image:: images/routed.png
    :width: 400
 
-The picture is made from the placed DEF by ``make picture``.
+The picture is made from ``final.def`` by ``make routed-picture``, without supply wiring and
+fill.
 
 Floorplan
 ---------
@@ -132,7 +133,7 @@ QN polarity. ``SE`` is wired to ``scan_en``.
 After the first global placement the flops are stitched by location into eight chains from
 ``scan_in[7:0]`` to ``scan_out[7:0]``. The core flops are cut into eight strips from west to
 east and walked from north to south, and the fabric flops follow at the tails, walked back
-north. The chains hold 926 or 927 flops. A flop inside a ``u_sync*`` instance is never the last
+north. The chains hold 1,085 flops each, with the 172 fabric flops at the tails. A flop inside a ``u_sync*`` instance is never the last
 of a chain. The tie cells that held ``scan_out`` low are removed. Repair then builds the buffer
 tree of ``scan_en``, whose port drives two or three buffers.
 
@@ -140,30 +141,30 @@ Placement
 ---------
 
 Global placement is timing and routability driven at a target density of 0.62, once before and
-once after the stitch. During both runs each stage region carries a soft partial blockage of 25%.
+once after the stitch. The padding of one site beside every flop and every cell with four or
+more inputs is set again in each session that places cells, because the placers keep it outside
+the database. During both runs each stage region carries a soft partial blockage of 25%.
 Without it the placer packed the result registers against the inner edge of their region, and
 global routing then overflowed the horizontal tracks there by up to 188 tracks on 172 gcell
 edges. The blockages are removed before detailed placement, because a DEF that holds them is
-refused by the DEF readers. Design-rule repair, detailed placement and a placement improvement
+refused by the DEF readers. Every input and output port then gets a buffer, so that no port
+meets logic directly. Design-rule repair, detailed placement and a placement improvement
 follow. Timing is read at SS from the placed database with placement parasitics, ideal clocks,
 the scan flops, the clock gates, the derates and the uncertainties of the func constraints.
 
 =============================  ================================
 figure                         value
 =============================  ================================
-cells after synthesis          25,450 (7,412 registers)
-placed instances (no taps)     28,213
-taps                           5,953
-Vt mix of placed instances     RVT 92.3%, LVT 6.2%, SLVT 1.5%
-worst setup slack at SS        +0.044 ns
-worst hold slack at SS         +0.006 ns (ideal clocks)
-slew, load and fanout faults   none
+cells after synthesis          31,367 (8,680 registers)
+placed instances (no taps)     36,666
+Vt mix of placed instances     RVT 85.5%, LVT 7.9%, SLVT 6.6%
+worst setup slack at SS        +0.071 ns
 total negative slack           0
 =============================  ================================
 
 The worst paths run from ``u_walker.pass_buffer`` to the ``distance`` registers of the lanes
 (clamp stage), 27 levels deep with an arrival of 1,055 ps at the worst endpoint
-(``g_lane[3].u_lane.distance[46]``). The pass-buffer select reaches 48 loads through two
+(``g_lane[3].u_lane.distance[46]``, run r01 at ``LANES`` = 4). The pass-buffer select reaches 48 loads through two
 buffers (133 ps), passes nine levels of box select and compare logic (270 ps), and enters a
 ripple of twelve full adders (``FAx1``, 35 to 55 ps each, 580 ps in all) before two more
 levels. The paths meet with 44 ps and more to spare before the clock tree and routing, so no
@@ -201,11 +202,11 @@ core skew exceeds 80 ps at either corner or the core insertion exceeds 350 ps at
 figure (after the ECO)         SS             FF
 =============================  =============  =============
 core sinks                     8,518          8,518
-core insertion                 178 to 236 ps  110 to 155 ps
-core skew                      57.7 ps        45.7 ps
+core insertion                 178 to 237 ps  109 to 153 ps
+core skew                      58.3 ps        44.0 ps
 fabric sinks                   172            172
-fabric insertion               89 to 109 ps   52 to 66 ps
-fabric skew                    20.6 ps        14.3 ps
+fabric insertion               98 to 119 ps   57 to 70 ps
+fabric skew                    21.5 ps        13.5 ps
 =============================  =============  =============
 
 The builder resized the ``ICGx4`` gates of the RTL by their load: ``ICGx8DC`` on the eight
@@ -232,30 +233,35 @@ platform's rules and writes ``build/flow/route.spef`` for the ECO.
 =============================  ==================================================
 figure                         value
 =============================  ==================================================
-global route, first pass       5 gcell edges over the reserve, by 1 track each
-global route, after repair     4 gcell edges over the reserve, by 1 track each
+global route, after repair     53 gcell edges over the reserve, by 1 track each
+gcell edges over capacity      0
 router violations              0
 antenna violations             0
-setup at SS, routed            +75.6 ps before the ECO, +75.5 ps after
-hold, routed                   -2.0 ps before the ECO, +5.1 ps after
-instances with fill            140,425
+setup at SS, routed            +63.1 ps
+hold, routed                   +4.0 ps
 =============================  ==================================================
 
-The four edges left over the reserve lie at the pin edges of the queue macro (three) and of the
-payload macro of bank 1 (one). There the macro's M4 pins take every other track,
-and one gcell row holds one net more than 75% of its capacity. Real capacity is not exceeded, and
-detailed routing has no violation there.
+The edges left over the reserve lie at the pin edges of the macros, where the macros' M4 pins
+take every other track, and beside the port buffers of the result bus. Real capacity is not
+exceeded anywhere, and detailed routing has no violation. In run r03, before the port buffers
+and the padding in every session, four edges were left over the reserve.
 
 ECO
 ---
 
-The ECO stage reads the routed database and the parasitics of the routing stage. If setup at
-either corner is under 0 ps or hold is under 3 ps, it removes the fill, repairs on the
-incremental global routes, legalizes, removes the wires of every net whose pins changed or moved,
-routes those nets again in detail and fills the rows anew. Otherwise it saves the routed design
-unchanged. In both cases it writes ``build/flow/eco.odb``, and the sign-off inputs
-``build/flow/final.def`` and ``build/flow/final.v`` before any extraction. In the run above it
-added 573 hold buffers and rerouted 1,112 nets.
+The ECO stage runs twice on the routed database. The first session reads the func constraints
+and repairs setup and hold. The second reads the shift constraints and repairs hold only,
+because in shift both trees run from the tester clock, so the paths into the synchronizers
+between core and fabric, whose hold checks func cuts, are timed for hold. A session that finds
+setup under 0 ps or hold under 3 ps removes the fill, repairs on the incremental global routes,
+legalizes, removes the wires of every net whose pins changed or moved, routes those nets again in
+detail and fills the rows anew. Otherwise it saves the design unchanged. The shift session writes
+``build/flow/eco.odb`` and the sign-off inputs ``build/flow/final.def`` and
+``build/flow/final.v`` before any extraction.
+
+In run r04 the func session found nothing to repair (setup +63.1 ps, hold +4.0 ps). The shift
+session started at -35.8 ps of hold, repaired it to +8.2 ps and rerouted 799 nets, with no
+router violation left.
 
 GDS and views
 -------------
@@ -284,36 +290,29 @@ file                        content
 The models are timed from a copy of the func constraints without the ``set_driving_cell`` line,
 because a timing model counts the clock port's driving cell into every arc.
 
-.. image:: images/routed.png
-   :width: 400
-
-The routed picture is made from ``final.def`` by ``make routed-picture``, without supply wiring
-and fill.
-
 Sign-off
 --------
 
-The whole sign-off run on the layout above (``make signoff``) took 19 minutes and ended with a
-fail. Of its checks, 25 passed, among them routing, drc, lvs, ir, clocks and the func slack at
-every corner.
+The whole sign-off run on the layout of r04 (``make signoff``, about 10 minutes) ended with
+SIGNOFF PASS: 29 checks passed, and frozen, antenna, rebuilt, levels and faults had nothing to
+judge.
 
 =============================  ===============================================
 figure                         value
 =============================  ===============================================
-placed cells                   39,707
-utilization                    47.1%
-setup slack, func              +90.0 ps at SS, +252.4 ps at TT, +327.8 ps at FF
-hold slack, func               +23.3 ps at SS, +12.4 ps at TT, +2.8 ps at FF
-hold slack, shift              -52.8 ps at SS, -50.8 ps at TT, -51.2 ps at FF
+placed cells                   41,182
+utilization                    47.3%
+setup slack, func              +79.8 ps at SS, +257.4 ps at TT, +328.0 ps at FF
+hold slack, func and shift     +23.1 ps at SS, +15.3 ps at TT, +7.9 ps at FF
+setup slack, shift             +7.69 ns at SS
+clock latency and skew         203 ps and 22.1 ps (core registers, SS)
 router violations              0
-static drop                    12.45 mV (1.78%)
-power                          64.0 mW, 51.7 mW of it in the macros
+static drop                    12.53 mV (1.79%)
+power                          65.2 mW, 51.7 mW of it in the macros
 =============================  ===============================================
 
-Two failures are open. In ``shift`` both trees run from the tester clock, so the paths from the
-register bank into the first stages of the fabric-to-core synchronizers are timed for hold, and
-they miss by 52 ps because the flow repairs hold under the func constraints alone. Of the ports,
-283 reach logic with no buffer in between, since no stage puts buffers on the ports yet.
+The own checks that follow it in ``make signoff`` pass, but for rule (a) of the rule check,
+which finds 34 clock wire pieces of nets above the leaf level on M2 to M4 (record r04).
 
 Constraints
 -----------

@@ -66,7 +66,7 @@ says otherwise. A record of each run that decided something is in this folder.
      - +79.8 (SS, routed, extracted)
      - 0
      - +7.9 (FF)
-     - not read
+     - 53 edges over the 25% reserve by one track, none over capacity
      - 0
      - 40,520
 
