@@ -34,8 +34,23 @@ global_placement -timing_driven -routability_driven -density 0.62 -incremental
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
 }
-# a buffer at every port, so no port meets logic directly and each sees one known load
+# a buffer at every port that meets logic, so each such port sees one known load. Ports whose
+# only other pin is a flop (the result-bus stages and the stream output register) keep their
+# direct connection, because a buffer there adds a cell and a wire beside the flop and nothing
+# else: such buffers crowded the horizontal tracks at the edge of the stage 1 region.
+set direct {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1} continue
+  set master [[[lindex $iterms 0] getInst] getMaster]
+  if {[string match SDFH* [$master getName]]} { lappend direct [$net getName] }
+}
+puts "place: [llength $direct] ports drive or are driven by one flop and keep no buffer"
+set_dont_touch [get_nets $direct]
 buffer_ports -inputs -outputs
+unset_dont_touch [get_nets $direct]
 estimate_parasitics -placement
 repair_design -case_ports
 detailed_placement
