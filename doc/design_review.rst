@@ -241,7 +241,7 @@ Results
 -------
 
 The runs named above gave these results on the frozen RTL (commit 518836d) and the layout of
-record r04 in the table of runs.
+record r05 in the table of runs.
 
 =============================================  =================================================
 test or run                                    result
@@ -256,12 +256,12 @@ bench ``races``                                pass
 Murphi walker and link models                  pass (1,052,450 and 242,586 states), and each
                                                fails on its broken rule
 early sign-off run on the placed layout        pass
-placed timing at SS                            +52.7 ps (run r02), +79.8 ps routed (r04)
-whole sign-off run                             SIGNOFF PASS (r04)
+placed timing at SS                            +52.7 ps (run r02), +87.5 ps routed (r05)
+whole sign-off run                             SIGNOFF PASS (r05)
 floorplan check                                pass, and fails on a turned macro
-skew and insertion script                      pass: 41.0 ps and 154 ps at SS (r04)
-rule-check script                              rule (a) fails with 34 clock wire pieces on M2 to
-                                               M4, rules (b) and (c) pass (r04)
+skew and insertion script                      pass: 35.2 ps and 149 ps at SS (r05)
+rule-check script                              rule (a) fails with 30 clock wire pieces on M2 to
+                                               M4, rules (b) and (c) pass (r05)
 =============================================  =================================================
 
 The bench ran in Verilator, as the sign-off command runs it, and in the simulator at two seeds.

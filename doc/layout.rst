@@ -5,9 +5,9 @@ The block is laid out flat on ASAP7 by a make flow of eight stages: synthesis, f
 grid, placement, clock tree, routing, ECO and GDS. Each stage reads the database of the one
 before and saves its own under ``build/flow``. A stage is redone only when the content of one of
 its inputs changes. The make targets and the tool behind each are listed in *Tools*, section
-Steps. The figures come from the make run of record r04 in the table of runs (commit 42d9aa7,
+Steps. The figures come from the make run of record r05 in the table of runs (commit 5621e52,
 ``LANES`` = 6), unless a table names another run. The flow from synthesis to the hand-off views
-took 82 s on 8 threads.
+takes about 80 s on 8 threads.
 
 .. image:: images/routed.png
    :width: 400
@@ -147,8 +147,10 @@ the database. During both runs each stage region carries a soft partial blockage
 Without it the placer packed the result registers against the inner edge of their region, and
 global routing then overflowed the horizontal tracks there by up to 188 tracks on 172 gcell
 edges. The blockages are removed before detailed placement, because a DEF that holds them is
-refused by the DEF readers. Every input and output port then gets a buffer, so that no port
-meets logic directly. Design-rule repair, detailed placement and a placement improvement
+refused by the DEF readers. Every port that meets logic then gets a buffer. A port whose only
+other pin is a flop (the result-bus inputs and the credit inputs) keeps its direct connection,
+because there a buffer adds a cell and a wire beside the flop and nothing else, and such
+buffers crowded the tracks at the edge of the stage 1 region (record r05). Design-rule repair, detailed placement and a placement improvement
 follow. Timing is read at SS from the placed database with placement parasitics, ideal clocks,
 the scan flops, the clock gates, the derates and the uncertainties of the func constraints.
 
@@ -156,8 +158,8 @@ the scan flops, the clock gates, the derates and the uncertainties of the func c
 figure                         value
 =============================  ================================
 cells after synthesis          31,367 (8,680 registers)
-placed instances (no taps)     36,666
-Vt mix of placed instances     RVT 85.5%, LVT 7.9%, SLVT 6.6%
+placed instances (no taps)     36,147
+Vt mix of placed instances     RVT 86.7%, LVT 8.0%, SLVT 5.3%
 worst setup slack at SS        +0.071 ns
 total negative slack           0
 =============================  ================================
@@ -202,11 +204,11 @@ core skew exceeds 80 ps at either corner or the core insertion exceeds 350 ps at
 figure (after the ECO)         SS             FF
 =============================  =============  =============
 core sinks                     8,518          8,518
-core insertion                 178 to 237 ps  109 to 153 ps
-core skew                      58.3 ps        44.0 ps
+core insertion                 178 to 243 ps  111 to 157 ps
+core skew                      64.1 ps        46.3 ps
 fabric sinks                   172            172
-fabric insertion               98 to 119 ps   57 to 70 ps
-fabric skew                    21.5 ps        13.5 ps
+fabric insertion               106 to 127 ps  61 to 76 ps
+fabric skew                    21.0 ps        14.5 ps
 =============================  =============  =============
 
 The builder resized the ``ICGx4`` gates of the RTL by their load: ``ICGx8DC`` on the eight
@@ -233,18 +235,19 @@ platform's rules and writes ``build/flow/route.spef`` for the ECO.
 =============================  ==================================================
 figure                         value
 =============================  ==================================================
-global route, after repair     53 gcell edges over the reserve, by 1 track each
+global route, after repair     12 gcell edges over the reserve, by 1 track each
 gcell edges over capacity      0
 router violations              0
 antenna violations             0
-setup at SS, routed            +63.1 ps
-hold, routed                   +4.0 ps
+setup at SS, routed            +69.0 ps
+hold, routed                   +1.6 ps
 =============================  ==================================================
 
-The edges left over the reserve lie at the pin edges of the macros, where the macros' M4 pins
-take every other track, and beside the port buffers of the result bus. Real capacity is not
-exceeded anywhere, and detailed routing has no violation. In run r03, before the port buffers
-and the padding in every session, four edges were left over the reserve.
+The edges left over the reserve lie at the west edge of the stream output strip and at the M4
+pin edges of the queue macro and of a payload macro, where the macros' pins take every other
+track. Real capacity is not exceeded anywhere, and detailed routing has no violation. In run
+r03, before the port buffers and the padding in every session, four edges were left over the
+reserve, and in r04, with a buffer on every port, 53.
 
 ECO
 ---
@@ -259,9 +262,9 @@ detail and fills the rows anew. Otherwise it saves the design unchanged. The shi
 ``build/flow/eco.odb`` and the sign-off inputs ``build/flow/final.def`` and
 ``build/flow/final.v`` before any extraction.
 
-In run r04 the func session found nothing to repair (setup +63.1 ps, hold +4.0 ps). The shift
-session started at -35.8 ps of hold, repaired it to +8.2 ps and rerouted 799 nets, with no
-router violation left.
+In run r05 the func session repaired hold from +1.6 ps to +8.0 ps and rerouted 1,338 nets. The
+shift session started at -48.2 ps of hold, repaired it to +8.0 ps and rerouted 163 nets, with
+no router violation left.
 
 GDS and views
 -------------
@@ -293,26 +296,26 @@ because a timing model counts the clock port's driving cell into every arc.
 Sign-off
 --------
 
-The whole sign-off run on the layout of r04 (``make signoff``, about 10 minutes) ended with
+The whole sign-off run on the layout of r05 (``make signoff``, about 10 minutes) ended with
 SIGNOFF PASS: 29 checks passed, and frozen, antenna, rebuilt, levels and faults had nothing to
 judge.
 
 =============================  ===============================================
 figure                         value
 =============================  ===============================================
-placed cells                   41,182
-utilization                    47.3%
-setup slack, func              +79.8 ps at SS, +257.4 ps at TT, +328.0 ps at FF
-hold slack, func and shift     +23.1 ps at SS, +15.3 ps at TT, +7.9 ps at FF
-setup slack, shift             +7.69 ns at SS
-clock latency and skew         203 ps and 22.1 ps (core registers, SS)
+placed cells                   41,920
+utilization                    47.4%
+setup slack, func              +87.5 ps at SS, +264.2 ps at TT, +333.9 ps at FF
+hold slack, func and shift     +23.6 ps at SS, +15.0 ps at TT, +7.8 ps at FF
+setup slack, shift             +7.73 ns at SS
+clock latency and skew         207 ps and 26.5 ps (core registers, SS)
 router violations              0
-static drop                    12.53 mV (1.79%)
-power                          65.2 mW, 51.7 mW of it in the macros
+static drop                    12.56 mV (1.79%)
+power                          65.0 mW, 51.7 mW of it in the macros
 =============================  ===============================================
 
 The own checks that follow it in ``make signoff`` pass, but for rule (a) of the rule check,
-which finds 34 clock wire pieces of nets above the leaf level on M2 to M4 (record r04).
+which finds 30 clock wire pieces of nets above the leaf level on M2 to M4 (record r05).
 
 Constraints
 -----------

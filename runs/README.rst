@@ -69,6 +69,18 @@ says otherwise. A record of each run that decided something is in this folder.
      - 53 edges over the 25% reserve by one track, none over capacity
      - 0
      - 40,520
+   * - r05
+     - 5621e52
+     - whole sign-off, PASS
+     - 6
+     - 31,367
+     - 41,920
+     - +87.5 (SS, routed, extracted)
+     - 0
+     - +7.8 (FF)
+     - 12 edges over the 25% reserve by one track, none over capacity
+     - 0
+     - 40,520
 
 Records
 -------
@@ -76,3 +88,4 @@ Records
 * *r01 and r02: first placement and the choice of LANES* (``r02_lanes.rst``)
 * *r03: first whole sign-off* (``r03_first_signoff.rst``)
 * *r04: port buffers, shift hold and padding* (``r04_signoff_pass.rst``)
+* *r05: no port buffer beside a single flop* (``r05_port_buffers.rst``)

@@ -43,8 +43,8 @@ The own checks on ``build/flow/final.def`` (``make checks``):
     SCAN PASS
     XCHECK PASS
 
-Rule (a) fails: 34 wire pieces of 60 clock nets above the leaf level, 51 um in all, lie on M2
-to M4. They are pin access at trunk buffers longer than the check's 0.5 um stub, and the links
+Rule (a) fails: 34 wire pieces of the 60 clock nets above the leaf level lie on M2 to M4 (those
+nets had 51 um on M2 to M4 in all, stubs into pins included). They are pin access at trunk buffers longer than the check's 0.5 um stub, and the links
 from a clock gate to the root buffer of the tree below it, which lie within one routing cell and
 so get no global route on M5 to M7. It stays open in ``signoff/pending``.
 
