@@ -43,3 +43,6 @@ budget_wall_s: $(EQUIV_BUDGET_S)
 report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
+
+# lines of the synthesis log worth showing after each run: a relaxed clock and the self-check
+SYNTH_LOG_NOTES := 'FLOW-040|PROOF-001'
