@@ -75,7 +75,7 @@ $(FLOW_DIR)/synth.v: $(STAMP_DIR)/synth.sha
 	@mkdir -p $(REPORT_DIR) $(FLOW_DIR)/stages
 	SYNTH_NETLIST=$@ SYNTH_STAGES=$(FLOW_DIR)/stages SYNTH_SDC=$(FUNC_SDC) SYNTH_REPORTS=$(REPORT_DIR) \
 	  $(SYNTH_RUN) > $(FLOW_DIR)/synth.log 2>&1 || (tail -30 $(FLOW_DIR)/synth.log; exit 1)
-	@grep -E 'FLOW-040|PROOF-001' $(FLOW_DIR)/synth.log || true
+	@grep -E $(SYNTH_LOG_NOTES) $(FLOW_DIR)/synth.log || true
 
 # layout stages, each from the database of the one before
 floorplan: $(FLOW_DIR)/floorplan.odb
