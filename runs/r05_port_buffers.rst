@@ -46,3 +46,22 @@ of the queue macro and of a payload macro. The ECO's func session added hold buf
 +1.6 ps after routing, +8.0 ps after) and rerouted 1,338 nets, and the shift session repaired
 the crossings' hold from -48.2 ps and rerouted 163 nets. The figures of ``runs/signoff.csv`` are
 those of r04, and the record check finds r05 within its 2%.
+
+The head of the rule-check report (``build/checks/rules.rpt``) with the first misses::
+
+    rule (a): clock nets above the leaf level route on M5 to M7
+      A leaf net drives at least one clock pin of a register, macro or clock gate. Every other net of the
+      core_clk and fabric_clk networks, from the port through buffers, inverters and clock gates,
+      is above the leaf level. Leaf nets are not judged. A wire of a net above the leaf level on
+      M8 or M9 is a miss. A wire on M1 to M4 is a miss unless it is a stub: at most 0.5 um long
+      and touching a pin of that net. Vias are not judged.
+    (a) clock nets: 336, 285 leaf nets, 51 above the leaf level
+      miss: clknet_2_0__f_core_clk M4 (67317 111552) (68568 111576)
+      miss: clknet_2_0__f_core_clk M4 (64185 23136) (65160 23160)
+      miss: _09998_ M2 (80640 170010) (81266 170028)
+      miss: _10002_ M3 (75240 182485) (75258 183384)
+
+Of the 30 misses, 24 are pieces of 0.2 um or less beside the via stacks that reach buffer pins,
+four are the links of 0.6 to 0.9 um from a clock gate's output to the root buffer of its tree,
+which the tree builder puts next to the gate, and two are M4 pieces of 1.0 and 1.3 um on a
+trunk net at its buffers' pins.
