@@ -61,7 +61,7 @@ The head of the rule-check report (``build/checks/rules.rpt``) with the first mi
       miss: _09998_ M2 (80640 170010) (81266 170028)
       miss: _10002_ M3 (75240 182485) (75258 183384)
 
-Of the 30 misses, 24 are pieces of 0.2 um or less beside the via stacks that reach buffer pins,
+Of the 30 misses, 24 are pieces of 0.35 um or less beside the via stacks that reach buffer pins,
 four are the links of 0.6 to 0.9 um from a clock gate's output to the root buffer of its tree,
 which the tree builder puts next to the gate, and two are M4 pieces of 1.0 and 1.3 um on a
 trunk net at its buffers' pins.
