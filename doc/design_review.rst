@@ -259,7 +259,7 @@ early sign-off run on the placed layout        pass
 placed timing at SS                            +52.7 ps (run r02), +87.5 ps routed (r05)
 whole sign-off run                             SIGNOFF PASS (r05)
 floorplan check                                pass, and fails on a turned macro
-skew and insertion script                      pass: 35.2 ps and 149 ps at SS (r05)
+skew and insertion script                      pass: 40.3 ps and 218 ps at SS, extracted (r05)
 rule-check script                              rule (a) fails with 30 clock wire pieces on M2 to
                                                M4, rules (b) and (c) pass (r05)
 =============================================  =================================================

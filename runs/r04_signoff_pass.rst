@@ -49,7 +49,8 @@ from a clock gate to the root buffer of the tree below it, which lie within one 
 so get no global route on M5 to M7. It stays open in ``signoff/pending``.
 
 The clock check ran on parasitics estimated from placement. Given the ECO's SPEF, the timer
-crashed (signal 11) in the arrival query, so no extracted figure comes from the own check. The
+crashed (signal 11) in the arrival query, so no extracted figure came from the own check in
+this run (record r05 has the mend). The
 sign-off command's clocks check, on extracted parasitics, gives the latency and skew above.
 
 Not run: the faults check (no ``[[fault]]`` is listed), the release bars.

@@ -65,3 +65,15 @@ Of the 30 misses, 24 are pieces of 0.35 um or less beside the via stacks that re
 four are the links of 0.6 to 0.9 um from a clock gate's output to the root buffer of its tree,
 which the tree builder puts next to the gate, and two are M4 pieces of 1.0 and 1.3 um on a
 trunk net at its buffers' pins.
+
+The clock check above ran on parasitics estimated from placement, because the timer crashed
+(signal 11) when it queried arrivals after reading a SPEF. The check now builds the timer's
+graph with a timing report before the query, and ``make check-clock`` extracts the routed DEF
+first. On the same layout it then gives, with extracted parasitics::
+
+    SS skew: 40.3 ps, limit 80 ps, PASS
+    SS insertion: 218.1 ps, limit 350 ps, PASS
+    TT skew: 32.4 ps, limit 80 ps, PASS
+    TT insertion: 166.7 ps, limit 350 ps, PASS
+    FF skew: 29.4 ps, limit 80 ps, PASS
+    FF insertion: 137.5 ps, limit 350 ps, PASS

@@ -40,9 +40,12 @@ if {$buffers == $dummies} {
   exit 1
 }
 
-# parasitics: extracted if given, else estimated from placement
+# parasitics: extracted if given, else estimated from placement. Reading a SPEF rebuilds the
+# timer's pins, so the sinks are found again by name afterwards.
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  set sink_names [lmap pin $sinks { get_full_name $pin }]
   read_spef $::env(CLOCK_SPEF)
+  set sinks [get_pins $sink_names]
   puts "$corner parasitics: $::env(CLOCK_SPEF)"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
@@ -50,9 +53,11 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   puts "$corner parasitics: estimated from placement, no SPEF read"
 }
 
-# rise arrival at each sink from the port, without the OCV derates of the constraints
+# rise arrival at each sink from the port, without the OCV derates of the constraints. A timing
+# report builds the timer's graph, which a property query after a SPEF does not do itself.
 set_propagated_clock [all_clocks]
 unset_timing_derate
+with_output_to_variable unused { report_worst_slack -max }
 set early {}
 set late {}
 foreach pin $sinks {

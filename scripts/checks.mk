@@ -3,11 +3,11 @@ include tools/sim.mk
 # checks that signoff does not make, on the routed design unless told otherwise
 CHECKS_DIR := build/checks
 CHECK_DEF ?= $(FLOW_DIR)/final.def
-CLOCK_SPEF ?=
+CLOCK_SPEF ?= $(CHECKS_DIR)/extracted.spef
 CHECK_TIME := timeout 1800
 CHECK_OPENROAD = $(CHECK_TIME) openroad -threads 4 -exit -no_init -no_splash
 CHECK_INPUT := $(CHECKS_DIR)/input.def
-CHECK_ENV = CHECK_DEF=$(CHECK_INPUT) CLOCK_SPEF=$(CLOCK_SPEF)
+CHECK_ENV = CHECK_DEF=$(CHECK_INPUT)
 CELL_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 MACRO_MODELS := sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/fakeram7_64x28.sv
 
@@ -23,11 +23,15 @@ $(CHECK_INPUT): FORCE
 	@sed -E 's/^( *- PLACEMENT) \+ SOFT \+ PARTIAL/\1 + PARTIAL/' $(CHECK_DEF) > $@
 	@echo "design: $(CHECK_DEF), read as $@"
 
+# parasitics of the routed design, extracted with the platform's rules
+$(CHECKS_DIR)/extracted.spef: $(CHECK_INPUT) scripts/extract.tcl
+	@CHECK_DEF=$(CHECK_INPUT) CHECK_SPEF=$@ $(CHECK_OPENROAD) scripts/extract.tcl > $(CHECKS_DIR)/extract.log 2>&1 || { echo "FAIL: extraction, see $(CHECKS_DIR)/extract.log"; exit 1; }
+
 # clock skew and insertion at SS, TT and FF
-check-clock: $(CHECK_INPUT)
+check-clock: $(CHECK_INPUT) $(CLOCK_SPEF)
 	@mkdir -p $(CHECKS_DIR)
 	@failed=0; for corner in SS TT FF; do \
-	  CLOCK_CORNER=$$corner $(CHECK_ENV) $(CHECK_OPENROAD) scripts/check_clock.tcl > $(CHECKS_DIR)/clock_$$corner.log 2>&1 || failed=1; \
+	  CLOCK_CORNER=$$corner CLOCK_SPEF=$(CLOCK_SPEF) $(CHECK_ENV) $(CHECK_OPENROAD) scripts/check_clock.tcl > $(CHECKS_DIR)/clock_$$corner.log 2>&1 || failed=1; \
 	  grep -E "^$$corner " $(CHECKS_DIR)/clock_$$corner.log || { echo "$$corner FAIL: no result, see $(CHECKS_DIR)/clock_$$corner.log"; failed=1; }; \
 	done; exit $$failed
 
