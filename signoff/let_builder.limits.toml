@@ -78,12 +78,28 @@ modes = ["func"]
 input_ns = [0.0, 0.800]
 output_ns = [0.0, 0.800]
 
+# north: resets, each timed as the ports of its own clock
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "fabric_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.800]
+
 # scan shift
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# outline frozen with the RTL: a 2:3 rectangle at 46% utilization, macros included
+[[goal]]
+figure = "die_area_um2"
+max = 41510
 
 # throughput
 [[goal]]

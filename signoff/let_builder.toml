@@ -14,17 +14,6 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
-# budgets that the specification's port table adds to the locked ones
-[[timing.port]]
-name = "core_rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.590]
-
-[[timing.port]]
-name = "fabric_rst_n"
-modes = ["func"]
-input_ns = [0.0, 0.800]
-
 # scan ports carry no function in func: chains start on core flops and end on fabric flops
 [[timing.port]]
 name = "scan_in*"
