@@ -56,7 +56,7 @@ PLACE_INPUTS := $(STAMP_DIR)/grid.sha flow/setup.tcl flow/place.tcl flow/scan_st
 $(STAMP_DIR)/place.sha: FORCE $(STAMP_DIR)/grid.sha
 	$(call stamp,$(PLACE_INPUTS))
 
-LATE_INPUTS := flow/corners.tcl flow/checks.tcl flow/timing.tcl flow/padding.tcl $(SDC_FILES)
+LATE_INPUTS := flow/clock_nets.tcl tools/layout_hooks.tcl flow/corners.tcl flow/checks.tcl flow/timing.tcl flow/padding.tcl $(SDC_FILES)
 CTS_INPUTS := $(STAMP_DIR)/place.sha flow/clock.tcl $(LATE_INPUTS)
 $(STAMP_DIR)/cts.sha: FORCE $(STAMP_DIR)/place.sha
 	$(call stamp,$(CTS_INPUTS))
@@ -180,6 +180,7 @@ include formal/models.mk
 
 # the project's own sign-off scripts
 include scripts/checks.mk
+include scripts/handoff.mk
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := model-test bench-signoff place check-floorplan check-floorplan-bad equiv early

@@ -16,6 +16,11 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M5-M7
 
+source flow/clock_nets.tcl
+source tools/layout_hooks.tcl
+set upper_clocks [upper_clock_nets]
+keep_clock_layers $upper_clocks
+
 # parasitics that the route stage extracted after saving the routed database
 read_spef $flow_dir/$eco_input.spef
 report_slacks ${eco_output}_start
@@ -68,7 +73,8 @@ if {$start_setup >= $setup_margin && $start_hold >= $hold_margin} {
   }
   puts "eco $eco_mode: $touched nets rerouted"
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 1800 -verbose 1
+  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -droute_time_limit 1800 -verbose 1 \
+    -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M2 {*}[first_nets_option $upper_clocks]
 
   set fillers {}
   foreach vt {R L SL} {

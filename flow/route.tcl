@@ -12,6 +12,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M5-M7
 
+# clock nets above the leaf level keep to M5 to M7 and are routed first, so that their pin
+# access takes the via stacks over the pins before signal wires fill M4 and M5 there
+source flow/clock_nets.tcl
+source tools/layout_hooks.tcl
+set upper_clocks [upper_clock_nets]
+keep_clock_layers $upper_clocks
+puts "route: [llength $upper_clocks] clock nets above the leaf level on M5 to M7"
+
 # global route; an overflow stops the stage here
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
@@ -40,7 +48,16 @@ if {$antennas > 0} {
   global_route -end_incremental
 }
 
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -droute_time_limit 3000 -verbose 1
+# a link between two clock cells in one routing cell gets no guide on M5 to M7
+set unguided {}
+foreach name $upper_clocks {
+  set layers [lsort -unique [lmap guide [[$block findNet $name] getGuides] { [$guide getLayer] getName }]]
+  if {![llength [lmap layer $layers { if {$layer in {M5 M6 M7}} { set layer } else continue }]]} { lappend unguided $name }
+}
+puts "route: clock nets above the leaf level without a guide on M5 to M7: [llength $unguided] $unguided"
+
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter 64 -droute_time_limit 3000 -verbose 1 \
+  -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M2 {*}[first_nets_option $upper_clocks]
 
 # fill every row after routing, then join the fillers' supply pins
 set fillers {}
