@@ -393,8 +393,16 @@ tree of their own, so their 50 ps hold is met with few buffers. Skew at every co
 registers and macro pins, must stay within 80 ps. The leaf level is every clock net that drives
 a sink: a register or macro clock pin, or the clock pin of a clock gate, which is a sink of the
 tree above it as the tree builder and the router treat it. Every other clock net routes on M5
-to M7 only. The fabric tree is small and only its own
-insertion matters for the AHB budgets.
+to M7 only, with wire on at least one of those layers. The fabric tree is small and only its
+own insertion matters for the AHB budgets.
+
+Every cell pin of ASAP7 is on M1, so a net on M5 to M7 reaches its pins through via stacks.
+Where the M3 and M5 tracks do not line up over a pin, the stack needs short jogs on M2 to M4. A
+wire piece of a net above the leaf level on M1 to M4 is therefore allowed as a pin-access stub
+when it is at most 0.5 um long, joined to a pin of the net through vias and other stubs alone,
+and lies over the footprint of that pin's cell. The 0.5 um is ten M2 tracks, enough for a jog
+of one M5 pitch with its end extensions and far short of a route between cells. Every other
+wire of those nets on M1 to M4, and any wire on M8 or M9, breaks the rule. Vias are not judged.
 
 Sizing
 ------

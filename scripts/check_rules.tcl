@@ -32,11 +32,14 @@ if {[info exists ::env(MUTATE)]} { source $::env(MUTATE) }
 say "read: $def, the SS Liberty for clock pins"
 
 # shapes of a routed net as {layer xmin ymin xmax ymax kind}, vias split into their layers
+set via_count 0
 proc via_boxes {via x y} {
+  global via_count
+  incr via_count
   lmap box [$via getBoxes] {
     set layer [$box getTechLayer]
     if {[$layer getType] ne "ROUTING"} continue
-    list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via
+    list [$layer getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] via$via_count
   }
 }
 proc wire_shapes {net} {
@@ -88,9 +91,11 @@ say ""
 say "rule (a): clock nets above the leaf level route on M5 to M7"
 say "  A leaf net drives at least one clock pin of a register, macro or clock gate. Every other net of the"
 say "  core_clk and fabric_clk networks, from the port through buffers, inverters and clock gates,"
-say "  is above the leaf level. Leaf nets are not judged. A wire of a net above the leaf level on"
-say "  M8 or M9 is a miss. A wire on M1 to M4 is a miss unless it is a stub: at most 0.5 um long"
-say "  and touching a pin of that net. Vias are not judged."
+say "  is above the leaf level. Leaf nets are not judged. Each net above the leaf level must have"
+say "  wire on M5 to M7. A wire of such a net on M8 or M9 is a miss. A wire on M1 to M4 is a miss"
+say "  unless it is a pin-access stub: at most 0.5 um long, over the footprint of a cell whose pin it"
+say "  reaches, and joined to that pin by vias and other stubs alone, without M5 to M7. Vias are not"
+say "  judged."
 source scripts/clock_walk.tcl
 set upper {}
 set leaf_count 0
@@ -105,38 +110,121 @@ foreach port {core_clk fabric_clk} {
   }
 }
 say "(a) clock nets: [expr {[llength $upper] + $leaf_count}], $leaf_count leaf nets, [llength $upper] above the leaf level"
+
+# groups of M1 to M4 shapes that touch on one layer or belong to one via
+proc touching {a b} {
+  lassign $a layer_a ax0 ay0 ax1 ay1
+  lassign $b layer_b bx0 by0 bx1 by1
+  expr {$layer_a eq $layer_b && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
+}
+proc root {parent index} {
+  while {[lindex $parent $index] != $index} { set index [lindex $parent $index] }
+  return $index
+}
+proc lower_groups {shapes} {
+  set count [llength $shapes]
+  set parent {}
+  for {set index 0} {$index < $count} {incr index} { lappend parent $index }
+  for {set i 0} {$i < $count} {incr i} {
+    set a [lindex $shapes $i]
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      set b [lindex $shapes $j]
+      if {[touching $a $b] || ([string match via* [lindex $a 5]] && [lindex $a 5] eq [lindex $b 5])} {
+        lset parent [root $parent $j] [root $parent $i]
+      }
+    }
+  }
+  set groups {}
+  for {set index 0} {$index < $count} {incr index} { dict lappend groups [root $parent $index] [lindex $shapes $index] }
+  dict values $groups
+}
+proc placed_box {inst box} {
+  set place [$inst getBBox]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  switch [$inst getOrient] {
+    R0 { }
+    MX { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
+    MY { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
+    R180 {
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+    }
+    default { error "orientation [$inst getOrient] of [$inst getName] is not handled" }
+  }
+  list [[$box getTechLayer] getName] [expr {[$place xMin] + $x0}] [expr {[$place yMin] + $y0}] [expr {[$place xMin] + $x1}] [expr {[$place yMin] + $y1}]
+}
+proc pin_boxes {iterm} {
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] { lappend boxes [placed_box [$iterm getInst] $box] }
+  }
+  return $boxes
+}
+
 set stub_limit 500
 set a_faults 0
 set a_stubs 0
+set a_longest 0
 set a_wired 0
+set a_without_upper 0
 set lengths {}
 foreach net $upper {
   set shapes [wire_shapes $net]
   if {[llength $shapes]} { incr a_wired }
-  set pins [lmap iterm [$net getITerms] { $iterm getBBox }]
+  set on_upper 0
+  set lower {}
   foreach shape $shapes {
     lassign $shape layer x0 y0 x1 y1 kind
-    if {$kind eq "via"} continue
-    set length [expr {max($x1 - $x0, $y1 - $y0)}]
-    dict incr lengths $layer $length
-    if {$layer in {M5 M6 M7}} continue
-    set stub 0
-    if {$layer ni {M8 M9} && $length <= $stub_limit} {
-      foreach pin $pins {
-        if {$x0 <= [$pin xMax] && [$pin xMin] <= $x1 && $y0 <= [$pin yMax] && [$pin yMin] <= $y1} { set stub 1 }
+    if {$kind eq "wire"} { dict incr lengths $layer [expr {max($x1 - $x0, $y1 - $y0)}] }
+    if {$layer in {M5 M6 M7} && $kind eq "wire"} { set on_upper 1 }
+    if {$layer in {M8 M9} && $kind eq "wire"} {
+      incr a_faults
+      detail "miss: [$net getName] $layer ($x0 $y0) ($x1 $y1), above M7"
+    }
+    if {$layer in {M1 M2 M3 M4}} { lappend lower $shape }
+  }
+  if {!$on_upper && [llength $shapes]} {
+    incr a_without_upper
+    incr a_faults
+    detail "miss: [$net getName] has no wire on M5 to M7"
+  }
+  set pins {}
+  foreach iterm [$net getITerms] { lappend pins [list [[$iterm getInst] getBBox] [pin_boxes $iterm]] }
+  foreach group [lower_groups $lower] {
+    set footprints {}
+    foreach pin $pins {
+      lassign $pin footprint boxes
+      foreach shape $group {
+        foreach box $boxes {
+          if {[touching $shape $box]} { lappend footprints $footprint }
+        }
       }
     }
-    if {$stub} {
-      incr a_stubs
-    } else {
-      incr a_faults
-      detail "miss: [$net getName] $layer ($x0 $y0) ($x1 $y1)"
+    foreach shape $group {
+      lassign $shape layer x0 y0 x1 y1 kind
+      if {$kind ne "wire"} continue
+      set length [expr {max($x1 - $x0, $y1 - $y0)}]
+      set inside 0
+      foreach footprint $footprints {
+        if {$x0 < [$footprint xMax] && [$footprint xMin] < $x1 && $y0 < [$footprint yMax] && [$footprint yMin] < $y1} { set inside 1 }
+      }
+      if {$length <= $stub_limit && $inside} {
+        incr a_stubs
+        set a_longest [expr {max($a_longest, $length)}]
+      } else {
+        incr a_faults
+        set why [expr {![llength $footprints] ? "reaches no pin" : ($length > $stub_limit ? "longer than a stub" : "off the footprint of its pin's cell")}]
+        detail "miss: [$net getName] $layer ($x0 $y0) ($x1 $y1), [expr {$length / 1000.0}] um, $why"
+      }
     }
   }
 }
-say "(a) nets above the leaf level with wires: $a_wired of [llength $upper]"
+say "(a) nets above the leaf level with wires: $a_wired of [llength $upper], without wire on M5 to M7: $a_without_upper"
 say "(a) wire length by layer: [join [lmap {layer length} [lsort -stride 2 $lengths] { format "%s %.1f um" $layer [expr {$length / 1000.0}] }] {, }]"
-say "(a) stubs on M1 to M4: $a_stubs"
+say "(a) pin-access stubs on M1 to M4: $a_stubs, the longest [format %.3f [expr {$a_longest / 1000.0}]] um"
 if {$routed == 0 && $placed_only} {
   say "(a) NOT RUN: the placed database has no wires, so only the nets were found"
 } elseif {$a_wired == 0} {
@@ -210,6 +298,12 @@ set reserved [lsort -integer [lmap obstruction [$block getObstructions] {
   if {[$box getTechLayer] ne $m7 || [$box yMin] > [$die yMin] || [$box yMax] < [$die yMax]} continue
   expr {([$box xMin] + [$box xMax]) / 2}
 }]]
+set tracks_file [file rootname $report_file]_m7_tracks.txt
+set channel [open $tracks_file w]
+puts $channel "# reserved M7 tracks of $def, centre x in database units ([$block getDbUnitsPerMicron] per um)"
+puts $channel "# written by scripts/check_rules.tcl"
+foreach x $reserved { puts $channel $x }
+close $channel
 set c_faults 0
 set steps [lsort -unique [lmap a [lrange $reserved 0 end-1] b [lrange $reserved 1 end] { expr {$b - $a} }]]
 set off_track [llength [lmap x $reserved { if {($x - $origin) % $pitch} { set x } else continue }]]
@@ -276,10 +370,7 @@ foreach inst [$block getInsts] {
       set boxes {}
       foreach box [$mpin getGeometry] {
         if {[$box getTechLayer] ne $m7} continue
-        set rect [odb::Rect]
-        $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        [$inst getTransform] apply $rect
-        lappend boxes [list M7 [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        lappend boxes [placed_box $inst $box]
       }
       judge_m7 "macro pin" [$iterm getName] $boxes
     }
