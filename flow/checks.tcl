@@ -5,9 +5,26 @@ proc flow_fail {message} {
   exit 1
 }
 
-# every endpoint constrained, no clockless register, no loop
+# every endpoint constrained, no clockless register, no loop. Spare flops have their clock pin
+# on a tie cell until an ECO uses them, so they alone may stand unclocked.
 proc check_constraints {} {
   with_output_to_variable found {check_setup -verbose}
+  set kept {}
+  set spares 0
+  foreach line [split $found \n] {
+    if {[regexp {^\s+spare_[0-9]+_[a-z0-9]+/CLK$} $line]} {
+      incr spares
+    } else {
+      lappend kept $line
+    }
+  }
+  set found {}
+  foreach line $kept next [lrange $kept 1 end] {
+    if {[regexp {unclocked register/latch pins} $line] && ![regexp {^\s+\S} $next]} continue
+    lappend found $line
+  }
+  set found [join $found \n]
+  if {$spares} { puts "check_setup: $spares unclocked spare flop clock pins" }
   if {[string trim $found] ne ""} {
     puts $found
     flow_fail "check_setup is not clean"

@@ -34,6 +34,69 @@ global_placement -timing_driven -routability_driven -density 0.62 -incremental
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} { odb::dbBlockage_destroy $blockage }
 }
+# spare gates for metal-only changes: one group at each point of an even grid that is clear of
+# the macros and the fenced regions, every input on the group's tie cell
+set spare_gates {INVx2 BUFx2 NAND2x1 NOR2x1}
+set spare_extras {SDFHx1 ICGx1}
+set spare_columns 13
+set spare_rows 18
+set keep_out {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend keep_out [list [expr {[$box xMin] - 2000}] [expr {[$box yMin] - 2000}] [expr {[$box xMax] + 2000}] [expr {[$box yMax] + 2000}]]
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] { lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] }
+}
+set core [$block getCoreArea]
+set site [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
+set row_height [[lindex [[lindex [$block getRows] 0] getSite] 0] getHeight]
+set groups 0
+set spares 0
+for {set row 0} {$row < $spare_rows} {incr row} {
+  for {set column 0} {$column < $spare_columns} {incr column} {
+    set x [expr {[$core xMin] + round(([$core dx] * ($column + 0.5)) / $spare_columns / $site) * $site}]
+    set y [expr {[$core yMin] + round(([$core dy] * ($row + 0.5)) / $spare_rows / $row_height) * $row_height}]
+    set clear 1
+    foreach box $keep_out {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 - 5000 && $x <= $x1 && $y >= $y0 - $row_height && $y <= $y1} { set clear 0 }
+    }
+    if {!$clear} continue
+    set group [format spare_%03d $groups]
+    set low [odb::dbNet_create $block ${group}_low]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIELOx1_ASAP7_75t_R] ${group}_tie]
+    [$tie findITerm L] connect $low
+    set cells [list $tie]
+    set kinds $spare_gates
+    if {$groups % 4 == 0} { lappend kinds [lindex $spare_extras 0] }
+    if {$groups % 4 == 2} { lappend kinds [lindex $spare_extras 1] }
+    foreach kind $kinds {
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${kind}_ASAP7_75t_R] ${group}_[string tolower $kind]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} || [$iterm isOutputSignal]} continue
+        $iterm connect $low
+      }
+      lappend cells $inst
+      incr spares
+    }
+    set left $x
+    foreach inst $cells {
+      $inst setLocation $left $y
+      $inst setPlacementStatus PLACED
+      set left [expr {$left + [[$inst getMaster] getWidth] + 2 * $site}]
+    }
+    incr groups
+  }
+}
+global_connect
+set spare_insts [get_cells spare_*]
+set_dont_touch $spare_insts
+set_dont_touch [get_nets spare_*]
+puts "place: $groups spare groups, $spares spare cells and $groups tie cells"
+if {$spares == 0} { flow_fail "no spare cells were placed" }
+
 # a buffer at every port that meets logic, so each such port sees one known load. Ports whose
 # only other pin is a flop (the result-bus stages and the stream output register) keep their
 # direct connection, because a buffer there adds a cell and a wire beside the flop and nothing
