@@ -233,7 +233,9 @@ foreach bit $bus_bits {
 set stream_pins [lmap p [get_ports stream_*] { get_full_name $p }]
 set north_pins [lmap p [get_ports {load_* pass_* ahb_* core_clk fabric_clk core_rst_n fabric_rst_n scan_*}] { get_full_name $p }]
 set queue_box [$queue_macro getBBox]
-set_io_pin_constraint -pin_names $stream_pins -region bottom:[expr {[microns [$queue_box xMin]] - 10.0}]-[expr {[microns [$queue_box xMax]] + 10.0}]
+# The stream pins end 2 um inside the ends of the stream strip, because the nets that enter the
+# strip from the west crowded the same routing cells as the outermost pins.
+set_io_pin_constraint -pin_names $stream_pins -region bottom:[expr {[microns [$queue_box xMin]] - 8.0}]-[expr {[microns [$queue_box xMax]] + 8.0}]
 set_io_pin_constraint -pin_names $north_pins -region top:*
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
