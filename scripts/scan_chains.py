@@ -78,14 +78,19 @@ def trace(chain, cells, aliases, loads):
         invert ^= parity ^ 1
 
 
+SPARE = re.compile(r"spare_[0-9]+_")
+
+
 def main():
     netlist, sim_netlist, include = sys.argv[1:4]
     text, cells, aliases, loads = parse(netlist)
-    flops = sum(1 for master, _ in cells.values() if master.startswith("SDF"))
+    # spare flops keep SE and SI on their tie cell until an ECO uses them
+    spares = sum(1 for name, (master, _) in cells.items() if master.startswith("SDF") and SPARE.match(name))
+    flops = sum(1 for name, (master, _) in cells.items() if master.startswith("SDF") and not SPARE.match(name))
     chains = [trace(chain, cells, aliases, loads) for chain in range(CHAINS)]
     for chain, (length, invert) in enumerate(chains):
         print(f"chain {chain}: {length} flops, {'inverting' if invert else 'not inverting'}")
-    print(f"scan flops: {flops}, in chains: {sum(length for length, _ in chains)}")
+    print(f"scan flops: {flops}, in chains: {sum(length for length, _ in chains)}, spare scan flops outside the chains: {spares}")
     if sum(length for length, _ in chains) != flops:
         raise SystemExit("the chains do not hold every scan flop")
 
