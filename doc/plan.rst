@@ -302,7 +302,7 @@ FF with minimum RC. Hold is checked at both.
 
 In ``shift`` both clock ports carry the tester's 100 MHz clock, ``scan_en`` is held high, and
 eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``) of equal length within one flop run
-through every flop. Fabric flops sit at the chains' tails, so the only shift path between the
+through every flop but the unused spares. Fabric flops sit at the chains' tails, so the only shift path between the
 two clock trees runs from core to fabric. No chain ends on a synchronizer's first stage. Clock
 gates are the kit's ICG cells behind ``let_clock_gate``, with SE on ``scan_en``. Scan flops
 have no asynchronous reset, so every reset is synchronous.
@@ -390,19 +390,23 @@ branch, and 100 ps of leaf buffering, with the rest in hand. Clock gates are cho
 load and Vt (``ICGx2`` or stronger on the 128-flop result-pipe groups), because ``ICGx1`` at
 15 fF alone takes about 118 ps. The macro clock pins hang on the register tree rather than a
 tree of their own, so their 50 ps hold is met with few buffers. Skew at every core-clock sink,
-registers and macro pins, must stay within 80 ps. The leaf level is every clock net that drives
-a sink: a register or macro clock pin, or the clock pin of a clock gate, which is a sink of the
-tree above it as the tree builder and the router treat it. Every other clock net routes on M5
-to M7 only, with wire on at least one of those layers. The fabric tree is small and only its
-own insertion matters for the AHB budgets.
+registers and macro pins, must stay within 80 ps. A leaf net drives register and macro clock
+pins and nothing else. Every other clock net, from the pin through buffers, inverters and clock
+gates, is above the leaf level, including a net that drives a clock gate or a buffer beside
+some sinks. Those nets route on M5 to M7 only, with wire on at least one of those layers. Both
+clock pins are on M5 at the north edge. The fabric tree is small and only its own insertion
+matters for the AHB budgets.
 
 Every cell pin of ASAP7 is on M1, so a net on M5 to M7 reaches its pins through via stacks.
-Where the M3 and M5 tracks do not line up over a pin, the stack needs short jogs on M2 to M4. A
-wire piece of a net above the leaf level on M1 to M4 is therefore allowed as a pin-access stub
-when it is at most 0.5 um long, joined to a pin of the net through vias and other stubs alone,
-and lies over the footprint of that pin's cell. The 0.5 um is ten M2 tracks, enough for a jog
-of one M5 pitch with its end extensions and far short of a route between cells. Every other
-wire of those nets on M1 to M4, and any wire on M8 or M9, breaks the rule. Vias are not judged.
+Where the M3 and M5 tracks do not line up over a pin, the stack needs short jogs on M2 to M4.
+The M1 to M4 wire of a net above the leaf level is therefore allowed as pin access, in groups
+of shapes joined on one layer or through a via. A group is a pin-access stub when it reaches
+exactly one pin of the net, holds at most 0.5 um of wire in all, and each of its wires lies
+over the footprint of that pin's cell. The 0.5 um is a little under the width of the narrowest
+tree cell (``BUFx4``, 0.54 um) and about fourteen M2 pitches, room for the jogs between the
+M2, M3 and M5 tracks with their end extensions, while a group that reaches two pins is a route
+between cells and breaks the rule at any length. Every other wire of those nets on M1 to M4,
+and any wire on M8 or M9, breaks the rule. Vias are not judged.
 
 Sizing
 ------
@@ -482,13 +486,46 @@ pack cross the band vertically on M3, M5 and M7.
 Every flop and every cell with four or more inputs has a placement padding of one site on
 each side. One M7 track in five, evenly spread, is blocked for the chip's own nets.
 
+Spare cells
+-----------
+
+The block carries spare cells for metal-only changes. They are placed after the first
+placement at the points of an even grid of 12 by 18 over the core, leaving out points whose
+group would come within 2 um of a macro or enter a fenced region. That leaves 90 groups, with
+405 spare cells and 90 tie cells, about 1% of the block's 41,900 placed instances. Each point
+holds one group:
+
+========================  ==============================================================
+cell                      in each group
+========================  ==============================================================
+``INVx2``                 one
+``BUFx2``                 one
+``NAND2x1``               one
+``NOR2x1``                one
+``SDFHx1`` (scan flop)    one in every fourth group, from the first
+``ICGx1`` (clock gate)    one in every fourth group, from the third
+``TIELOx1``               one, driving every input of the group
+========================  ==============================================================
+
+All are RVT. A group's cells are named ``spare_NNN_KIND`` (for example ``spare_017_nand2x1``),
+its tie cell ``spare_NNN_tie`` and the tie net ``spare_NNN_low``, so that an ECO script finds
+them by name. Spare outputs are left open. The spares are under ``dont_touch`` through repair
+and the ECO stage, and an ECO releases only the spares that it uses. The spare flops are padded
+like every flop, and their clock pins, tied low, are the only unclocked register pins that the
+flow accepts. Unused spare flops stand outside the scan chains and are counted apart by the
+scan check. An ECO that uses a spare flop stitches it into a chain, a different chain for each
+flop and ahead of the fabric flops at the tail, and a spare clock gate that it uses takes
+``scan_en`` on its ``SE`` pin and its clock from the level of the existing gates. The spares
+serve no function until an ECO connects them, so they are counted apart from the design's
+instances.
+
 Power
 -----
 
 The grid has M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh, with the supply pins
 on M9. Each macro is joined by M5 straps over its M4 supply pins. M7 carries only the vias
 between M6 and M8, so the M8 straps lie over the M6 straps. The via stacks through M7 are
-placed between the reserved M7 tracks, never on them. Signals route on M2 to M7 and clock nets above the leaf level on M5 to M7. Static drop
+placed between the reserved M7 tracks, never on them. Signals route on M2 to M7. Static drop
 must stay within 3% of the supply at the sign-off power corner (typical, 0.7 V, so 21 mV) on
 each rail, with 3 mW for each 256x128 and 64x256 macro
 and 0.5 mW for the stack, at the workload's power.

@@ -89,13 +89,14 @@ say "routed signal nets: $routed"
 # (a) clock nets above the leaf level on M5 to M7
 say ""
 say "rule (a): clock nets above the leaf level route on M5 to M7"
-say "  A leaf net drives at least one clock pin of a register, macro or clock gate. Every other net of the"
+say "  A leaf net drives register and macro clock pins and nothing else. Every other net of the"
 say "  core_clk and fabric_clk networks, from the port through buffers, inverters and clock gates,"
 say "  is above the leaf level. Leaf nets are not judged. Each net above the leaf level must have"
 say "  wire on M5 to M7. A wire of such a net on M8 or M9 is a miss. A wire on M1 to M4 is a miss"
-say "  unless it is a pin-access stub: at most 0.5 um long, over the footprint of a cell whose pin it"
-say "  reaches, and joined to that pin by vias and other stubs alone, without M5 to M7. Vias are not"
-say "  judged."
+say "  unless it is a pin-access stub. The M1 to M4 shapes of a net, joined on one layer or through"
+say "  a via, form groups. A group is a stub when it reaches exactly one pin of the net, holds at"
+say "  most 0.5 um of wire in all, and each of its wires lies over the footprint of that pin's cell."
+say "  Vias are not judged."
 source scripts/clock_walk.tcl
 set upper {}
 set leaf_count 0
@@ -194,29 +195,44 @@ foreach net $upper {
   set pins {}
   foreach iterm [$net getITerms] { lappend pins [list [[$iterm getInst] getBBox] [pin_boxes $iterm]] }
   foreach group [lower_groups $lower] {
-    set footprints {}
+    set reached {}
     foreach pin $pins {
       lassign $pin footprint boxes
+      set touched 0
       foreach shape $group {
         foreach box $boxes {
-          if {[touching $shape $box]} { lappend footprints $footprint }
+          if {[touching $shape $box]} { set touched 1 }
         }
       }
+      if {$touched} { lappend reached $footprint }
+    }
+    set total 0
+    foreach shape $group {
+      lassign $shape layer x0 y0 x1 y1 kind
+      if {$kind eq "wire"} { incr total [expr {max($x1 - $x0, $y1 - $y0)}] }
     }
     foreach shape $group {
       lassign $shape layer x0 y0 x1 y1 kind
       if {$kind ne "wire"} continue
       set length [expr {max($x1 - $x0, $y1 - $y0)}]
-      set inside 0
-      foreach footprint $footprints {
-        if {$x0 < [$footprint xMax] && [$footprint xMin] < $x1 && $y0 < [$footprint yMax] && [$footprint yMin] < $y1} { set inside 1 }
+      set why ""
+      if {[llength $reached] == 0} {
+        set why "reaches no pin"
+      } elseif {[llength $reached] > 1} {
+        set why "joins [llength $reached] pins below M5"
+      } elseif {$total > $stub_limit} {
+        set why "in a group of [expr {$total / 1000.0}] um, longer than a stub"
+      } else {
+        set footprint [lindex $reached 0]
+        if {!($x0 < [$footprint xMax] && [$footprint xMin] < $x1 && $y0 < [$footprint yMax] && [$footprint yMin] < $y1)} {
+          set why "off the footprint of its pin's cell"
+        }
       }
-      if {$length <= $stub_limit && $inside} {
+      if {$why eq ""} {
         incr a_stubs
-        set a_longest [expr {max($a_longest, $length)}]
+        set a_longest [expr {max($a_longest, $total)}]
       } else {
         incr a_faults
-        set why [expr {![llength $footprints] ? "reaches no pin" : ($length > $stub_limit ? "longer than a stub" : "off the footprint of its pin's cell")}]
         detail "miss: [$net getName] $layer ($x0 $y0) ($x1 $y1), [expr {$length / 1000.0}] um, $why"
       }
     }
@@ -224,7 +240,7 @@ foreach net $upper {
 }
 say "(a) nets above the leaf level with wires: $a_wired of [llength $upper], without wire on M5 to M7: $a_without_upper"
 say "(a) wire length by layer: [join [lmap {layer length} [lsort -stride 2 $lengths] { format "%s %.1f um" $layer [expr {$length / 1000.0}] }] {, }]"
-say "(a) pin-access stubs on M1 to M4: $a_stubs, the longest [format %.3f [expr {$a_longest / 1000.0}]] um"
+say "(a) wires in pin-access stubs on M1 to M4: $a_stubs, the longest stub [format %.3f [expr {$a_longest / 1000.0}]] um of wire"
 if {$routed == 0 && $placed_only} {
   say "(a) NOT RUN: the placed database has no wires, so only the nets were found"
 } elseif {$a_wired == 0} {

@@ -1,6 +1,6 @@
 # the clock network of a port: through buffers, inverters and clock gates down to
-# the clock pins of registers and macros, which are the sinks. A net into a clock gate
-# is a leaf net of the tree above the gate, as it is to the tree builder and the router
+# the clock pins of registers and macros, which are the sinks. A leaf net drives sinks
+# and nothing else; a net that drives a buffer, inverter or clock gate is above the leaf level
 proc clock_walk {port} {
   set net [[[ord::get_db_block] findBTerm $port] getNet]
   set found [dict create nets {} leaf_nets {} sinks {} others {} buffers 0 dummies 0 gates 0]
@@ -14,18 +14,19 @@ proc clock_walk {port} {
       if {[dict exists $seen $name]} continue
       dict set seen $name 1
       dict lappend found nets $name
-      set leaf 0
+      set sink_loads 0
+      set tree_loads 0
       foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
         if {[get_property $pin is_register_clock]} {
           dict lappend found sinks $pin
-          set leaf 1
+          incr sink_loads
           continue
         }
         set cell [get_cells -of_objects $pin]
         set master [get_lib_cells -of_objects $cell]
+        incr tree_loads
         if {[string match ICG* [get_name $master]]} {
           dict incr found gates
-          set leaf 1
         } elseif {[get_property $master is_buffer] || [get_property $master is_inverter]} {
           dict incr found buffers
         } else {
@@ -42,7 +43,7 @@ proc clock_walk {port} {
         }
         if {!$fanout} { dict incr found dummies }
       }
-      if {$leaf} { dict lappend found leaf_nets $name }
+      if {$sink_loads && !$tree_loads} { dict lappend found leaf_nets $name }
     }
     set nets $next
   }
