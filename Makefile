@@ -180,6 +180,9 @@ include formal/models.mk
 
 # the project's own sign-off scripts
 include scripts/checks.mk
+
+# lane-index checks over the bench runs
+include tb/index.mk
 include scripts/handoff.mk
 
 # continuous integration: every step runs, and the last line counts them

@@ -64,7 +64,8 @@
       "+test=fabric_reset",
       "+test=both_resets",
       "+test=crossing",
-      "+test=races"
+      "+test=races",
+      "+test=handshake"
     ]
   },
   "spec": "doc/plan.rst",

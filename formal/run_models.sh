@@ -67,7 +67,7 @@ passed=0
 failed=0
 
 if [ $broken -eq 0 ]; then
-  for name in walker link; do
+  for name in walker link status; do
     check "$name" "$root/formal/$name.m"
     case $status in
       0)   echo "$name: no error, $states states, $seconds s"

@@ -23,7 +23,8 @@ WORD_LIMIT = 8192
 # the tree that it walks (79:64, 0xFFFF for none), the end flags (87:80), the data word of its
 # lane table (111:96), which holds each lane L's first expected flit (32L + 15:32L) and number of
 # flits (32L + 31:32L + 16), and the model's
-# descents (239:224) and node results (255:240). The bench names steps by number, so a change to
+# addresses issued with the result buffer never full (223:208), descents (239:224) and node
+# results (255:240). The bench names steps by number, so a change to
 # the order of a suite needs the same change in the bench.
 class Suite:
     def __init__(self, name):
@@ -62,7 +63,7 @@ class Suite:
         first = len(self.data)
         self.data.extend(beats)
         word = KIND_PASS | first << 16 | len(beats) << 32 | self.tree_step << 64 | result.flags << 80
-        word |= result.descents << 224 | result.tested << 240
+        word |= result.issued << 208 | result.descents << 224 | result.tested << 240
         # lane table: one word after the beats, with each lane's first flit and count
         table = len(self.data)
         word |= table << 96
@@ -76,7 +77,7 @@ class Suite:
         self.steps.append(word)
         sizes = [len(stream) for stream in result.streams]
         self.summary.append(f"step {step}: pass of {len(boxes)} on step {self.tree_step}, flits {sizes}, "
-                            f"flags {result.flags:#x}, descents {result.descents} {note}".rstrip())
+                            f"flags {result.flags:#x}, descents {result.descents}, issued {result.issued} {note}".rstrip())
         return result
 
     def words(self):

@@ -5,6 +5,9 @@ from dataclasses import dataclass, field
 LANES = 6
 MAX_NODES = 1024
 STACK_PLACES = 65
+# younger siblings in flight when a node reaches the decide stage, six cycles after its address
+# register, with one child issued a cycle while the result buffer has room
+IN_FLIGHT = 6
 
 KIND_NODE = 1
 KIND_BUCKET = 2
@@ -171,6 +174,7 @@ class WalkResult:
     flags: int = 0
     descents: int = 0
     tested: int = 0
+    issued: int = 0
     order: list = field(default_factory=list)
     doubts: list = field(default_factory=list)
 
@@ -186,6 +190,10 @@ def walk(records, payloads, boxes):
     empty list means no tree is loaded). boxes has one Box for each lane of the
     pass, lane 0 first. Returns the streams of LANES lanes, lanes without a box
     having none.
+
+    tested counts node results at the decide stage. issued counts the addresses issued to the
+    lanes (NODES_TESTED) when the result buffer always has room: each result handled, and the
+    younger siblings in flight behind a descent point or a failing node, which are squashed.
 
     doubts lists the places where the specification leaves the outcome open: more
     than one check failing at one descent, or items of other lanes at a descent
@@ -217,6 +225,7 @@ def walk(records, payloads, boxes):
             address = current.address
             record = decoded[address]
             result.tested += 1
+            result.issued += 1
             items = []
             descend = 0
             for lane in lanes_of(current.mask):
@@ -245,6 +254,7 @@ def walk(records, payloads, boxes):
             # the descent out of the root group counts like any other
             if result.descents + 1 > count:
                 failed |= WALK_BOUND
+            result.issued += min(current.left - 1, IN_FLIGHT)
             if failed:
                 if bin(failed).count("1") > 1:
                     result.doubts.append(f"address {address}: several checks fail at once ({failed:#x})")

@@ -146,6 +146,27 @@ def test_walk_depth_first_per_lane():
     assert result.descents == 2
 
 
+def test_issued_counts_the_squashed_siblings():
+    words, payloads = small_tree()
+    lanes = [box((0x080000,) * 3, (0x100000,) * 3, 0x10), box((0x100000,) * 3, (0x200000,) * 3, 0x20)]
+    # node 3 is in flight behind the descent at node 2 and is tested again after the pop
+    result = lm.walk(words, payloads, lanes)
+    assert (result.tested, result.issued) == (6, 7)
+
+    # a failing node squashes its younger siblings too
+    words[2] = lm.pack_record(0x100000, 0x100000, 0x100000, lm.MASK34, 0x01, 2)
+    result = lm.walk(words, payloads, [box((0,) * 3, (FULL,) * 3, 9)])
+    assert result.flags == lm.CHILD_ORDER
+    assert (result.tested, result.issued) == (3, 4)
+
+    # six of the seven siblings behind the first of eight children are in flight
+    words = [lm.pack_record(0, 0, 0, lm.MASK34, 0xFF, 1), lm.pack_record(0, 0, 0, lm.MASK34, 0x01, 9)]
+    words += [lm.pack_record(0, 0, 0, lm.MASK34, 0, address) for address in range(2, 10)]
+    result = lm.walk(words, [0] * len(words), [box((0,) * 3, (FULL,) * 3, 1)])
+    assert result.flags == 0 and result.descents == 2
+    assert (result.tested, result.issued) == (10, 16)
+
+
 def test_accepted_internal_node_is_not_checked():
     words, payloads = small_tree()
     words[2] = lm.pack_record(0x100000, 0x100000, 0x100000, 0, 0x81, 1)

@@ -12,6 +12,8 @@ module let_builder_tb;
   localparam int KIND_LOAD = 1;
   localparam int KIND_PASS = 2;
   localparam int ERROR_LIMIT = 12;
+  localparam int HISTORY = 64;
+  localparam int STATUS_AGE = 40;
   localparam real PASS_DATA_NS = 0.590;
   localparam real PASS_HOLD_NS = 0.050;
 
@@ -165,7 +167,9 @@ module let_builder_tb;
   int passes_started = 0;
   int flags_seen = 0;
   int tested_total = 0;
+  int issued_total = 0;
   int descents_total = 0;
+  int exact_work = 0;
   bit overflow_expected = 1'b0;
   int counter_base_passes = 0;
   int counter_base_flits = 0;
@@ -187,6 +191,19 @@ module let_builder_tb;
   logic [2:0] held_lane = '0;
   logic [255:0] held_data = '0;
   bit watch_load_ready = 1'b0;
+  int flit_history [HISTORY];
+  bit core_in_reset = 1'b0;
+  int core_resets_seen = 0;
+  int core_reset_first = 0;
+  int core_reset_last = 0;
+  int fabric_reset_edges = 0;
+  int fabric_out_edges = 0;
+  int fabric_out_cycle = 0;
+  bit reader_on = 1'b0;
+  bit reader_busy = 1'b0;
+  int reads_strict = 0;
+  int reads_aged = 0;
+  int reads_loose = 0;
   bit disturb_on = 1'b0;
   int load_job = -1;
   int load_job_gap = 0;
@@ -254,6 +271,10 @@ module let_builder_tb;
     return int'(step_lanes(step)[16 + 32 * lane +: 16]);
   endfunction
 
+  function automatic int step_issued(input int step);
+    return int'(step_word(step)[223:208]);
+  endfunction
+
   function automatic int step_descents(input int step);
     return int'(step_word(step)[239:224]);
   endfunction
@@ -293,6 +314,7 @@ module let_builder_tb;
     passes_started++;
     flags_seen |= step_flags(step);
     tested_total += step_tested(step);
+    issued_total += step_issued(step);
     descents_total += step_descents(step);
   endfunction
 
@@ -325,6 +347,14 @@ module let_builder_tb;
   always @(posedge core_clk) begin
     core_cycle++;
     core_reset_sampled = !core_rst_n;
+    if (!core_rst_n && !core_in_reset) begin
+      core_in_reset = 1'b1;
+      core_resets_seen++;
+      core_reset_first = fabric_cycle;
+    end else if (core_rst_n && core_in_reset) begin
+      core_in_reset = 1'b0;
+      core_reset_last = fabric_cycle;
+    end
     shadow_valid2 = core_rst_n ? shadow_valid1 : 1'b0;
     shadow_data2 = shadow_data1;
     shadow_valid1 = core_rst_n ? result_in_valid : 1'b0;
@@ -343,6 +373,7 @@ module let_builder_tb;
       passes_started = 0;
       flags_seen = 0;
       tested_total = 0;
+      issued_total = 0;
       descents_total = 0;
       overflow_expected = 1'b0;
       counter_base_passes = 0;
@@ -353,6 +384,7 @@ module let_builder_tb;
       for (int lane = 0; lane < LANES; lane++)
         if (stream_credit[lane]) outstanding[lane]++;
     end
+    flit_history[core_cycle % HISTORY] = flits_seen;
   end
 
   // core clock: checks and drives at the falling edge
@@ -492,7 +524,14 @@ module let_builder_tb;
   always @(posedge fabric_clk) begin
     fabric_cycle++;
     fabric_reset_sampled = !fabric_rst_n;
-    if (!fabric_rst_n) fabric_seen_reset = 1'b1;
+    if (!fabric_rst_n) begin
+      fabric_seen_reset = 1'b1;
+      fabric_reset_edges++;
+      fabric_out_edges = 0;
+    end else if (fabric_out_edges < 3) begin
+      fabric_out_edges++;
+      if (fabric_out_edges == 3) fabric_out_cycle = core_cycle;
+    end
   end
 
   always @(negedge fabric_clk) begin
@@ -852,6 +891,32 @@ module let_builder_tb;
     reg_expect(REG_ERRORS, flags, 32'h3F, {what, ", ERRORS"});
   endtask
 
+  // walk work of one pass, read from an idle core
+
+  task automatic read_work(output logic [31:0] nodes, output logic [31:0] stalls);
+    core_cycles(64);
+    reg_read(REG_NODES_TESTED, nodes);
+    reg_read(REG_ISSUE_STALLS, stalls);
+  endtask
+
+  // A pass with no issue stall tests exactly the addresses of the model, squashed ones included.
+  // Stalls leave fewer siblings in flight behind a descent point, so the count can only fall.
+  task automatic expect_work(input int step, input logic [31:0] nodes_before, input logic [31:0] stalls_before, input string what);
+    logic [31:0] nodes;
+    logic [31:0] stalls;
+    int tested;
+    read_work(nodes, stalls);
+    tested = int'(nodes - nodes_before);
+    if (stalls == stalls_before) begin
+      exact_work++;
+      if (tested != step_issued(step))
+        error($sformatf("%s: NODES_TESTED grew by %0d in a pass with no issue stall, the model issues %0d", what, tested, step_issued(step)));
+    end else if (tested < step_tested(step) || tested > step_issued(step)) begin
+      error($sformatf("%s: NODES_TESTED grew by %0d with %0d issue stalls, the model handles %0d results and issues %0d", what, tested,
+                      stalls - stalls_before, step_tested(step), step_issued(step)));
+    end
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -883,8 +948,9 @@ module let_builder_tb;
     expect_status(1'b0, 1'b1, tree_nodes, "after the workload");
     reg_read(REG_NODES_TESTED, nodes);
     reg_read(REG_FLITS_SENT, flits);
-    if (nodes < tested_total || nodes > tested_total + 16 * (descents_total + passes_started))
-      error($sformatf("NODES_TESTED is %0d, the walk handles %0d node results with %0d descents", nodes, tested_total, descents_total));
+    if (nodes < tested_total || nodes > issued_total)
+      error($sformatf("NODES_TESTED is %0d, the walk handles %0d node results and issues %0d addresses without stalls",
+                      nodes, tested_total, issued_total));
     $display("workload: %0d passes, %0d core cycles, %0.3f nodes tested and %0.3f flits sent per cycle",
              passes_started, cycles, real'(nodes) / real'(cycles), real'(flits) / real'(cycles));
     $display("FIGURE workload_cycles %0d", cycles);
@@ -922,6 +988,7 @@ module let_builder_tb;
     int previous;
     logic [31:0] stalls_before;
     logic [31:0] stalls_after;
+    logic [31:0] nodes_before;
 
     // one peer, lane 0 came out of reset with four credits
     load_tree(4);
@@ -936,7 +1003,7 @@ module let_builder_tb;
     ni_settings(CREDIT_MAX, 100, 0);
     settle_credits();
     load_tree(0);
-    core_cycles(40);
+    read_work(nodes_before, stalls_before);
     if (load_ready !== 1'b1) error("load_ready is low in the idle state");
     mark_armed = 1'b1;
     send_pass(1);
@@ -947,13 +1014,15 @@ module let_builder_tb;
     end
     wait_streams(4000, "short chain");
     short_time = mark_cycle - pass_close_cycle;
+    expect_work(1, nodes_before, stalls_before, "short chain");
 
     load_tree(2);
-    core_cycles(40);
+    read_work(nodes_before, stalls_before);
     mark_armed = 1'b1;
     send_pass(3);
     wait_streams(4000, "long chain");
     long_time = mark_cycle - pass_close_cycle;
+    expect_work(3, nodes_before, stalls_before, "long chain");
     depths = step_descents(3) - step_descents(1);
     descent = (long_time - short_time + depths - 1) / depths;
     $display("chains: first flit %0d core cycles after the pass at %0d descents, %0d at %0d",
@@ -961,14 +1030,14 @@ module let_builder_tb;
 
     load_tree(4);
     settle_credits();
-    core_cycles(64);
-    reg_read(REG_ISSUE_STALLS, stalls_before);
+    read_work(nodes_before, stalls_before);
     log_count = 0;
     log_flits = 1'b1;
     send_pass(5);
     wait_streams(2000, "eight siblings");
     log_flits = 1'b0;
     expect_counters("after the eight siblings", 0);
+    expect_work(5, nodes_before, stalls_before, "eight siblings");
     reg_read(REG_ISSUE_STALLS, stalls_after);
     gap = 0;
     previous = -1;
@@ -1104,6 +1173,8 @@ module let_builder_tb;
   task automatic run_malformed();
     int start;
     int flags;
+    logic [31:0] nodes;
+    logic [31:0] stalls;
     ni_random();
     result_rate = 30;
     for (int step = 0; step < step_count; step++) begin
@@ -1122,14 +1193,17 @@ module let_builder_tb;
       end else begin
         start = core_cycle;
         flags = step_flags(step);
+        read_work(nodes, stalls);
         send_pass(step);
         wait_streams(5000, $sformatf("pass step %0d", step));
         $display("pass step %0d: flags %02x, ended %0d core cycles after its last beat", step, flags, last_flit_cycle - pass_close_cycle);
+        expect_work(step, nodes, stalls, $sformatf("pass step %0d", step));
         if (flags != 0) expect_counters($sformatf("after pass step %0d", step));
       end
     end
     expect_counters("after the malformed trees");
     if (flags_seen != 'h1F) error($sformatf("the suite covers flags %02x, not every flag", flags_seen));
+    $display("malformed: %0d passes had no issue stall and were checked against the model's node count", exact_work);
   endtask
 
   task automatic run_core_reset();
@@ -1420,6 +1494,143 @@ module let_builder_tb;
     end
   endtask
 
+  // status registers read back to back while either domain may be reset
+
+  // the history holds the flits counted before each rising edge, and a snapshot may be 40 core cycles old
+  function automatic bit flits_recent(input logic [31:0] value);
+    for (int age = 0; age <= STATUS_AGE + 2 && age <= core_cycle; age++)
+      if (value == 32'(flit_history[(core_cycle - age) % HISTORY])) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [11:0] reader_address(input int turn);
+    case (turn % 10)
+      1: return REG_STATUS;
+      3: return REG_PASSES;
+      5: return REG_NODES_TESTED;
+      7: return REG_ERRORS;
+      9: return REG_ISSUE_STALLS;
+      default: return REG_FLITS_SENT;
+    endcase
+  endfunction
+
+  // Each read is judged by where its data phase falls. From four fabric cycles after a core reset
+  // starts until it ends the copies are zero. Outside the resets and 40 core cycles after the bank
+  // is out of its own reset, FLITS_SENT is a count of the last 40 core cycles. In between, the copy
+  // is that count or zero.
+  task automatic check_status_read(input logic [11:0] address, input logic [31:0] data, input bit strict, input bit aged);
+    logic [31:0] wanted;
+    if (strict) begin
+      reads_strict++;
+      wanted = address == REG_STATUS ? 32'h8 : 32'h0;
+      if (data !== wanted)
+        error($sformatf("register %03x reads %h, %0d fabric cycles into a core reset", address, data, fabric_cycle - core_reset_first));
+    end else if (aged) begin
+      reads_aged++;
+      case (address)
+        REG_FLITS_SENT:
+          if (!flits_recent(data)) error($sformatf("FLITS_SENT reads %0d, %0d flits were sent, no count of the last %0d core cycles",
+                                                   data, flits_seen, STATUS_AGE));
+        REG_STATUS:
+          if (data[3] !== 1'b0) error($sformatf("STATUS reads %h outside a core reset", data));
+        REG_PASSES:
+          if (data > 32'(passes_started)) error($sformatf("PASSES reads %0d, %0d passes were sent", data, passes_started));
+        REG_NODES_TESTED:
+          if (data > 32'(issued_total)) error($sformatf("NODES_TESTED reads %0d, the passes sent issue at most %0d", data, issued_total));
+        REG_ERRORS:
+          if ((data & ~32'({overflow_expected, 5'(flags_seen)})) != 0)
+            error($sformatf("ERRORS reads %h, the passes sent can set %h", data, {overflow_expected, 5'(flags_seen)}));
+        default: ;
+      endcase
+    end else begin
+      reads_loose++;
+      if (address == REG_FLITS_SENT && data != 0 && !flits_recent(data))
+        error($sformatf("FLITS_SENT reads %0d near a reset, neither zero nor a count of the last %0d core cycles", data, STATUS_AGE));
+    end
+  endtask
+
+  initial begin : status_reader
+    logic [11:0] address;
+    logic [31:0] data;
+    int turn;
+    int resets_before;
+    int fabric_before;
+    bit strict;
+    bit aged;
+    turn = 0;
+    forever begin
+      @(negedge fabric_clk);
+      if (!reader_on || fabric_rst_n !== 1'b1 || fabric_out_edges < 3) continue;
+      reader_busy = 1'b1;
+      address = reader_address(turn++);
+      resets_before = core_resets_seen;
+      fabric_before = fabric_reset_edges;
+      strict = core_in_reset && fabric_cycle >= core_reset_first + 4;
+      aged = !core_in_reset && fabric_cycle >= core_reset_last + 4 && core_cycle > fabric_out_cycle + STATUS_AGE;
+      ahb_access(1'b0, address, 32'h0, data, 3'd2, 1'b1);
+      strict &= core_in_reset && core_resets_seen == resets_before;
+      aged &= !core_in_reset && core_resets_seen == resets_before;
+      if (fabric_reset_edges == fabric_before) check_status_read(address, data, strict, aged);
+      reader_busy = 1'b0;
+    end
+  end
+
+  task automatic reader_pause();
+    reader_on = 1'b0;
+    while (reader_busy) @(negedge fabric_clk);
+  endtask
+
+  task automatic run_handshake();
+    logic [31:0] nodes;
+    logic [31:0] stalls;
+    int pass;
+    bit core_hit;
+    ni_random();
+    result_rate = 50;
+    for (int round = 0; round < 40; round++) begin
+      if (current_tree != 0) load_tree(0, 10);
+      pass = 1 + round % 3;
+      read_work(nodes, stalls);
+      reader_on = 1'b1;
+      send_pass(pass);
+      core_hit = 1'b0;
+      case (round % 5)
+        // a core reset cuts the pass and the handshake at a phase that moves each round
+        0, 3: begin
+          core_cycles(1 + (round * 7) % 61);
+          core_reset(round % 10 == 3 ? 48 : 16 + $urandom_range(4, 0), $urandom_range(2, 0));
+          core_hit = 1'b1;
+          flits_forbidden = 1'b1;
+          core_cycles(100);
+          flits_forbidden = 1'b0;
+        end
+        // a fabric reset while the core walks, which carries on
+        1, 4: begin
+          core_cycles(1 + (round * 11) % 53);
+          fabric_reset(8 + $urandom_range(4, 0), $urandom_range(1, 0));
+          wait_streams(6000, $sformatf("through a fabric reset, round %0d", round));
+        end
+        default: begin
+          core_cycles(1 + (round * 5) % 41);
+          core_reset_start(16, $urandom_range(3, 0));
+          fabric_reset_start(8 + $urandom_range(2, 0), $urandom_range(4, 0));
+          core_reset_wait();
+          fabric_reset_wait();
+          core_hit = 1'b1;
+        end
+      endcase
+      if (!core_hit) wait_streams(6000, $sformatf("round %0d", round));
+      core_cycles(STATUS_AGE + 24);
+      reader_pause();
+      expect_counters($sformatf("after round %0d", round));
+      if (core_hit) expect_status(1'b0, 1'b0, 0, $sformatf("after the core reset of round %0d", round));
+      else expect_work(pass, nodes, stalls, $sformatf("round %0d", round));
+    end
+    $display("handshake: %0d reads in a core reset, %0d held to the age bound, %0d near a reset, %0d passes checked against the model's node count",
+             reads_strict, reads_aged, reads_loose, exact_work);
+    if (reads_strict < 20 || reads_aged < 200) error("too few register reads in the reset windows or out of them");
+  endtask
+
   // pass step 7 on tree step 6 closes on the fifth rising edge, and the first beat of tree step 8 is offered on edge 5 + offset
   task automatic race_load_and_pass(input int offset);
     int pass_beat;
@@ -1588,7 +1799,7 @@ module let_builder_tb;
       "malformed": read_suite("malformed");
       "races": read_suite("races");
       "opening": read_suite("opening");
-      "core_reset", "fabric_reset", "both_resets", "crossing": read_suite("resets");
+      "core_reset", "fabric_reset", "both_resets", "crossing", "handshake": read_suite("resets");
       default: fail({"unknown test ", test_name});
     endcase
     for (int lane = 0; lane < LANES; lane++) ni_reset_budget[lane] = test_name == "backpressure" ? 0 : -1;
@@ -1605,6 +1816,7 @@ module let_builder_tb;
       "fabric_reset": run_fabric_reset();
       "both_resets": run_both_resets();
       "crossing": run_crossing();
+      "handshake": run_handshake();
       "races": run_races();
       "opening": run_opening();
       default: ;
