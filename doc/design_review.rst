@@ -237,6 +237,190 @@ Review of the changed plan
      - wording corrected. 16 cycles still covers both domains
      - ``both_resets``
 
+Fourth review
+-------------
+
+The plan's clock-layer rule and its new spare cells were read again by a reader who had only
+the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R4-1
+     - The plan adds spare cells that serve no function until an ECO connects them, against the
+       rule that every cell serves the function.
+     - high
+     - none: the spares are the block's means of a metal-only change after hand-off. They are
+       counted apart from the design's instances, so the instance count and the rule on the
+       design's cells are judged without them
+     - rule check (b) on the spares' padding, scan check counts them apart
+   * - R4-2
+     - A net that drives sinks and a clock buffer counted as a leaf net, so a trunk could run on M2
+       to M4 unjudged. A spare flop joined to a trunk by an ECO would do the same.
+     - high
+     - a leaf net drives register and macro clock pins only; any net that drives a buffer, inverter
+       or clock gate is above the leaf level, in the check, the flow and the specification
+     - rule check (a), 62 nets above the leaf level
+   * - R4-3
+     - Counting a clock gate's clock pin as a sink let the nets into the gates run on M2 to M4 (up
+       to 15 um each on ten nets of the routed database).
+     - medium
+     - the gate's clock pin is a pin of the tree, not a sink, so those nets are above the leaf
+       level
+     - rule check (a)
+   * - R4-4
+     - Two stubs of 0.45 um over two abutting clock buffers meet at the shared edge and form a
+       route between cells on M2.
+     - medium
+     - a stub is a group of M1 to M4 shapes that reaches exactly one pin and holds at most 0.5 um
+       of wire in all
+     - rule check (a), and its planted 5 um M3 wire
+   * - R4-5
+     - The clock ports' layer was not given, and a port on M3 or M4 could not meet the rule.
+     - medium
+     - both clock pins are on M5 at the north edge
+     - floorplan check
+   * - R4-6
+     - The stub limit's reason, ten M2 tracks, is wrong: 0.5 um is about fourteen M2 pitches.
+     - low
+     - reason restated from the narrowest tree cell (0.54 um) and the track pitches
+     - none needed
+   * - R4-7
+     - About 1% did not follow from the grid: 216 points of 5.5 cells each would give 2.5%.
+     - medium
+     - the count and its base are stated: 90 groups left by the keep-outs, 405 spare cells and 90
+       tie cells of about 41,900 placed instances
+     - placement stage log
+   * - R4-8
+     - The chains were said to run through every flop, but the spare flops' scan inputs are tied; a
+       spare flop used by an ECO would be unscanned, and a used spare gate would stop its flops
+       shifting.
+     - medium
+     - unused spares stand outside the chains and are counted apart; an ECO stitches a used spare
+       flop into a chain and ties a used gate's SE to scan_en
+     - scan check
+   * - R4-9
+     - The exemption for unclocked pins names only the spare flops; the spare clock gates have tied
+       clock pins too.
+     - medium
+     - none: the constraint check reports the flops' clock pins only, and the gates' tied pins are
+       not reported as unclocked
+     - placement stage log, no other unclocked pin
+   * - R4-10
+     - dont_touch through the ECO stage would block the ECO that the spares exist for.
+     - low
+     - an ECO releases the spares that it uses
+     - none needed
+   * - R4-11
+     - An ICGx1 spare at 15 fF takes about 118 ps, more than the skew limit.
+     - low
+     - a used spare gate takes its clock at the level of the existing gates and drives few flops
+     - none needed
+   * - R4-12
+     - The Power section restated the clock-layer rule without the stub allowance.
+     - low
+     - stated once, in the clock tree section
+     - none needed
+
+Surviving mutants
+-----------------
+
+The sign-off command's mutant check leaves three mutants alive. Each was worked as a case
+against the specification. None changes a port in any sequence that the specification allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M-12
+     - Mutant: the core's copy of the fabric reset flag stuck at not-in-reset. The acknowledge then
+       follows the synchronized request instead of being forced low.
+     - low
+     - none: a fabric reset clears the request at its second edge, and the acknowledge follows it
+       down inside the 8-cycle minimum. Reads differ only for fabric resets of 3 fabric cycles or
+       fewer, shorter than the specification allows
+     - Murphi status model (16 core and 8 fabric cycles, 91,772 states, with the mutant's rule
+       beside the design's), ``handshake``, ``fabric_reset``
+   * - M-97
+     - Mutant: the walker still descends at a node whose check failed.
+     - low
+     - none: in the failing cycle the issue is already gated off, the walker goes to its end state
+       and the stack is cleared, and the group registers, descent count and bound flag are loaded
+       again at the next start. The one extra stack write lands above the cleared depth and is
+       written again before a pop reads it
+     - ``malformed`` (exact node-test count of every failing pass against the reference model, and
+       the valid passes after it flit by flit); a clean-against-mutant comparison of every output
+       over about 7,000 failing passes found no difference (simulation, not a proof)
+   * - M-109
+     - Mutant: the status acknowledge kept through a core reset. A request still in the core's
+       synchronizer when the reset ends is acknowledged without a snapshot.
+     - low
+     - none: the register bank sees the core reset within four fabric cycles and clears the
+       request, so the acknowledge drops before the 16-cycle minimum ends. Reads differ only for
+       core resets of 6 core cycles or fewer
+     - Murphi status model, ``handshake``, ``crossing``
+
+Unknown values
+--------------
+
+The equivalence job takes an unknown value of the RTL as any value. Every read that can give
+one is an index past the last of six lanes in pack. A checker bound into pack asserts, at each
+read, that the index is in range whenever the read's value can reach a register or an output.
+``make check-index`` runs it over every bench run and fails on a check that no run reaches, and
+``make check-index-bad`` forces the index to 6 for one cycle, which the checker must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - X-1
+     - ``held[take_lane]`` in pack reads past the sixth lane when the three-bit index is 6 or 7.
+     - low
+     - none: ``take_lane`` is the lowest pending lane, 0 when none is pending, so it stays in 0 to
+       5, and the value decides ``take`` only while an entry waits
+     - lane-index check, 19,945 reads in 11 runs
+   * - X-2
+     - ``head_kinds[2*take_lane +: 2]``, the same index.
+     - low
+     - none: the kind reaches the item path, which carries it on only with ``take``
+     - lane-index check, 16,667 reads
+   * - X-3
+     - ``tags[buffer_free_index][take_lane]``, the same index.
+     - low
+     - none: ``path1_tag`` is carried on only with ``take``
+     - lane-index check, 16,667 reads
+   * - X-4
+     - ``has_credit[path3_lane]``, the index three cycles later.
+     - low
+     - none: ``bypass`` is anded with ``path3_valid``
+     - lane-index check, 16,619 reads
+   * - X-5
+     - ``queued[path3_lane]``, the same index.
+     - low
+     - none: as X-4
+     - lane-index check, 16,619 reads
+   * - X-6
+     - ``write_pointer[path3_lane]``, the same index.
+     - low
+     - none: the queue address takes it only on a write
+     - lane-index check, 760 reads
+
 Results
 -------
 
