@@ -112,3 +112,13 @@ check-xcheck-bad:
 	  echo "check-xcheck passed a core that was never reset"; exit 1; fi
 	@grep -E '^[a-z_]+: X in [1-9]' $(CHECKS_DIR)/xcheck_bad.log
 	@echo "check-xcheck failed the core that was never reset, as it must"
+
+# the 20 worst setup paths at SS and hold paths at FF of each mode, by class
+.PHONY: paths
+paths: $(CHECK_INPUT) $(CLOCK_SPEF)
+	@failed=0; for run in func:SS:max func:FF:min shift:SS:max shift:FF:min; do \
+	  mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; side=$${rest#*:}; \
+	  PATH_MODE=$$mode PATH_CORNER=$$corner PATH_SIDE=$$side PATH_REPORT=$(CHECKS_DIR)/paths_$${mode}_$${corner}_$$side.rpt CLOCK_SPEF=$(CLOCK_SPEF) \
+	    $(CHECK_ENV) $(CHECK_OPENROAD) scripts/paths.tcl > $(CHECKS_DIR)/paths_$${mode}_$$corner.log 2>&1 || failed=1; \
+	  grep -E "^$$mode $$corner|^FAIL" $(CHECKS_DIR)/paths_$${mode}_$$corner.log || { echo "$$mode $$corner: no result"; failed=1; }; \
+	done; exit $$failed

@@ -1,0 +1,63 @@
+set corner $::env(PATH_CORNER)
+set mode $::env(PATH_MODE)
+set side $::env(PATH_SIDE)
+set count 20
+set def $::env(CHECK_DEF)
+set spef $::env(CLOCK_SPEF)
+
+set libs [lmap lib $::env(SLOW_LIB_FILES) { regsub {_SS_} $lib "_${corner}_" }]
+set missing [lmap file [concat $libs $::env(MACRO_LIBS) $def $spef] { if {[file readable $file]} continue; set file }]
+if {[llength $missing]} {
+  puts "FAIL: cannot read [join $missing {, }]"
+  exit 1
+}
+read_lef $::env(TECH_LEF)
+foreach lef $::env(SC_LEF) { read_lef $lef }
+foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
+foreach lib $libs { read_liberty $lib }
+foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
+read_def $def
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+read_spef $spef
+puts "read: $def, $spef, [llength $libs] cell libraries of $corner, constraints/$mode.sdc, $side paths"
+
+# the classes that the layout manual names, by start and end point
+proc path_class {from to} {
+  if {[regexp {u_macro} $from]} { return "macro read" }
+  if {[regexp {u_macro} $to]} { return "macro write" }
+  if {[regexp {^(result|stream|load|pass|ahb|scan)_} $from] || [regexp {^(core|fabric)_rst_n} $from]} { return "input port" }
+  if {[regexp {^(result|stream|load|pass|ahb|scan)_} $to]} { return "output port" }
+  if {[regexp {u_result|stage[12]} "$from $to"]} { return "result bus" }
+  if {[regexp {u_lane} $to]} { return "lane (box and square)" }
+  if {[regexp {u_walker|u_stack} "$from $to"]} { return "walker loop" }
+  if {[regexp {u_pack} "$from $to"]} { return "pack" }
+  if {[regexp {u_sync|u_status|u_regs|reset} "$from $to"]} { return "crossing and registers" }
+  return "other"
+}
+
+set paths [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+if {![llength $paths]} {
+  puts "FAIL: no $side path found"
+  exit 1
+}
+set report [open $::env(PATH_REPORT) w]
+puts $report "# $count worst $side paths, $mode at $corner, by scripts/paths.tcl on $def with $spef"
+puts $report "# slack_ps class startpoint endpoint"
+set classes {}
+foreach path $paths {
+  set slack [get_property $path slack]
+  set from [get_full_name [get_property $path startpoint]]
+  set to [get_full_name [get_property $path endpoint]]
+  set class [path_class $from $to]
+  puts $report [format "%8.1f  %-24s %s -> %s" $slack $class $from $to]
+  if {![dict exists $classes $class]} { dict set classes $class [list $slack 0] }
+  dict set classes $class [list [lindex [dict get $classes $class] 0] [expr {[lindex [dict get $classes $class] 1] + 1}]]
+}
+close $report
+dict for {class figures} $classes {
+  puts [format "%s %s %s, %s: %d of %d paths, worst %.1f ps" $mode $corner $side $class [lindex $figures 1] [llength $paths] [lindex $figures 0]]
+}
+puts "report: $::env(PATH_REPORT)"
