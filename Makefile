@@ -104,7 +104,8 @@ $(FLOW_DIR)/route.odb: $(STAMP_DIR)/route.sha $(FLOW_DIR)/cts.odb
 eco: $(FLOW_DIR)/eco.odb
 $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.sha $(FLOW_DIR)/route.odb
 	ECO_MODE=func $(PNR_RUN) -log $(FLOW_DIR)/eco_func.log flow/eco.tcl
-	ECO_MODE=shift $(PNR_RUN) -log $(FLOW_DIR)/eco.log flow/eco.tcl
+	ECO_MODE=shift $(PNR_RUN) -log $(FLOW_DIR)/eco_shift.log flow/eco.tcl
+	ECO_MODE=pins $(PNR_RUN) -log $(FLOW_DIR)/eco.log flow/eco.tcl
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/eco.odb
 
 # GDS: the DEF streamed with the kit's cells; the fakeram macros have no layout and stay empty

@@ -27,3 +27,46 @@ proc upper_clock_nets {} {
   }
   return [lsort -unique $upper]
 }
+
+# cells of those nets with a clock wire on M2 to M4 beside them, off every cell of the net, and
+# the side of the cell that the wire is on (-1 west, 1 east)
+proc clock_wires_off_cells {nets} {
+  set block [ord::get_db_block]
+  set found {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set step [odb::dbWirePathShape]
+  foreach name $nets {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set cells [lmap iterm [$net getITerms] { $iterm getInst }]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $step]} {
+        set shape [odb::dbWirePathShape_shape_get $step]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ni {M2 M3 M4}} continue
+        set nearest ""
+        set distance 1e9
+        foreach inst $cells {
+          set box [$inst getBBox]
+          set dx [expr {max(0, max([$box xMin] - [$shape xMax], [$shape xMin] - [$box xMax]))}]
+          set dy [expr {max(0, max([$box yMin] - [$shape yMax], [$shape yMin] - [$box yMax]))}]
+          set over [expr {[$shape xMin] < [$box xMax] && [$box xMin] < [$shape xMax] && [$shape yMin] < [$box yMax] && [$box yMin] < [$shape yMax]}]
+          if {$over} {
+            set nearest ""
+            break
+          }
+          if {$dx + $dy < $distance} {
+            set distance [expr {$dx + $dy}]
+            set nearest $inst
+          }
+        }
+        if {$nearest eq "" || [[$nearest getMaster] isBlock]} continue
+        set box [$nearest getBBox]
+        dict set found $nearest [expr {[$shape xMax] <= [$box xMin] ? -1 : 1}]
+      }
+    }
+  }
+  return $found
+}

@@ -2,16 +2,18 @@ source flow/corners.tcl
 source flow/checks.tcl
 source flow/timing.tcl
 # func repairs setup and hold, then shift repairs hold in a session of its own, because the
-# crossings that func leaves without a hold check are timed in shift from one tester clock
+# crossings that func leaves without a hold check are timed in shift from one tester clock.
+# The last session mends the pin access of the clock nets above the leaf level.
 set eco_mode $::env(ECO_MODE)
-set eco_input [dict get {func route shift eco_func} $eco_mode]
-set eco_output [dict get {func eco_func shift eco} $eco_mode]
+set eco_input [dict get {func route shift eco_func pins eco_shift} $eco_mode]
+set eco_output [dict get {func eco_func shift eco_shift pins eco} $eco_mode]
+set eco_constraints [dict get {func func shift shift pins func} $eco_mode]
 read_db $flow_dir/$eco_input.odb
 source flow/padding.tcl
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc constraints/$eco_mode.sdc
+read_sdc constraints/$eco_constraints.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -49,17 +51,42 @@ set start_setup [worst max]
 set start_hold [worst min]
 puts "eco $eco_mode: start setup $start_setup ps, hold $start_hold ps"
 if {$eco_mode eq "shift"} { set start_setup $setup_margin }
-if {$start_setup >= $setup_margin && $start_hold >= $hold_margin} {
-  puts "eco: nothing to repair"
-} else {
+
+# The router can land a clock pin's via stack on the M3 track just beside the cell, off its
+# footprint. Such a cell moves two sites towards that wire, so the same tracks fall over the
+# cell, and the nets of the cells that moved are routed again.
+set site [[lindex [[lindex [$block getRows] 0] getSite] 0] getWidth]
+if {$eco_mode eq "pins"} {
+  set start_setup $setup_margin
+  set start_hold $hold_margin
+}
+set rounds [expr {$eco_mode eq "pins" ? 3 : 1}]
+for {set round 1} {$round <= $rounds} {incr round} {
+  set moves {}
+  if {$eco_mode eq "pins"} {
+    set moves [clock_wires_off_cells $upper_clocks]
+    puts "eco pins, round $round: [dict size $moves] clock cells with wire off their footprint: [lmap inst [dict keys $moves] { $inst getName }]"
+    if {![dict size $moves]} break
+  } elseif {$start_setup >= $setup_margin && $start_hold >= $hold_margin} {
+    puts "eco: nothing to repair"
+    break
+  }
   set before [net_shapes]
   remove_fillers
   global_route -start_incremental
   if {$eco_mode eq "func"} { unset_case_analysis [get_ports scan_en] }
   if {$start_setup < $setup_margin} { repair_timing -setup -setup_margin 5 -max_passes 5 }
-  repair_timing -hold -hold_margin 5
+  if {$eco_mode ne "pins"} { repair_timing -hold -hold_margin 5 }
   if {$eco_mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
+
+  # a moved cell stays firm while its neighbours are legalized around it
+  dict for {inst side} $moves {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + 2 * $side * $site}] $y
+    $inst setPlacementStatus FIRM
+  }
   detailed_placement
+  dict for {inst side} $moves { $inst setPlacementStatus PLACED }
   check_placement -verbose
 
   # wires of every net whose pins changed or moved go; the router rebuilds them
@@ -88,7 +115,7 @@ check_supply_pins
 
 # the sign-off inputs, before any extraction
 write_db $flow_dir/$eco_output.odb
-if {$eco_mode eq "shift"} {
+if {$eco_mode eq "pins"} {
   write_def $flow_dir/final.def
   write_verilog $flow_dir/final.v
 }
