@@ -7,16 +7,16 @@ let_builder,bench_workload_end_ns,4292
 let_builder,bench_workload_flits_sent,1862
 let_builder,bench_workload_nodes_tested,816
 let_builder,bench_workload_start_ns,36
-let_builder,cell_area_um2,6106.19
+let_builder,cell_area_um2,6135.32
 let_builder,core_area_um2,40519.9
 let_builder,die_area_um2,41509.5
 let_builder,excepted_endpoints,324
 let_builder,exceptions,6
-let_builder,hold_slack_ns,0.007926
+let_builder,hold_slack_ns,0.007575
 let_builder,max_delays_ns,1.176
 let_builder,period_ns,1.176
-let_builder,power_mw,65.1888
-let_builder,setup_slack_ns,0.079798
+let_builder,power_mw,64.8952
+let_builder,setup_slack_ns,0.073473
 let_builder,synth_cells,31367
 let_builder,timed_endpoints,39110
-let_builder,wire_length_um,450196
+let_builder,wire_length_um,443828
