@@ -122,10 +122,11 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
 	@if grep -q '^\[ERROR\]' $(FLOW_DIR)/gds.log; then grep '^\[ERROR\]' $(FLOW_DIR)/gds.log; exit 1; fi
 	mv $(GDS_DIR)/$(TOP).gds $@
 
-# hand-off views, one session a corner
+# hand-off views, one session a corner, the slow one last because it also writes the LEF and netlist
 views: $(FLOW_DIR)/views/$(TOP).lef
 $(FLOW_DIR)/views/$(TOP).lef: $(FLOW_DIR)/eco.odb flow/views.tcl
 	VIEW_CORNER=fast CORNER_LIB_FILES="$(FAST_LIB_FILES)" $(PNR_RUN) -log $(FLOW_DIR)/views_fast.log flow/views.tcl
+	VIEW_CORNER=typical CORNER_LIB_FILES="$(call LIBS_AT,TT)" $(PNR_RUN) -log $(FLOW_DIR)/views_typical.log flow/views.tcl
 	VIEW_CORNER=slow CORNER_LIB_FILES="$(SLOW_LIB_FILES)" $(PNR_RUN) -log $(FLOW_DIR)/views_slow.log flow/views.tcl
 
 # sign-off: the whole run, or slack and electrical alone between layouts
