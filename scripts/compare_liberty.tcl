@@ -321,6 +321,22 @@ foreach row [lrange $rows 0 9] {
   lassign $row share excess pin type edge clock_pin model flat
   puts "  [format {%-22s %-18s %-5s %-10s %9.2f %9.2f %+9.2f} $pin $type $edge $clock_pin $model $flat $excess]"
 }
+# the result bus arcs of the model, for the integration notes
+set bus {}
+foreach row $rows {
+  lassign $row share excess pin type edge clock_pin model flat
+  if {![string match result_* $pin]} continue
+  set key [string map {setup_rising setup hold_rising hold rising_edge_late late rising_edge_early early} $type]
+  if {![dict exists $bus $key]} { dict set bus $key [list $model $model] }
+  lassign [dict get $bus $key] low high
+  dict set bus $key [list [expr {min($low, $model)}] [expr {max($high, $model)}]]
+}
+foreach key {setup hold late early} {
+  if {[dict exists $bus $key]} {
+    puts [format "%s: result bus %s, model %.1f to %.1f ps" $tag $key {*}[dict get $bus $key]]
+  }
+}
+
 set worst_optimism 0.0
 set worst_pessimism 0.0
 foreach row $rows {

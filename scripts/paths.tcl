@@ -56,8 +56,37 @@ foreach path $paths {
   if {![dict exists $classes $class]} { dict set classes $class [list $slack 0] }
   dict set classes $class [list [lindex [dict get $classes $class] 0] [expr {[lindex [dict get $classes $class] 1] + 1}]]
 }
-close $report
 dict for {class figures} $classes {
   puts [format "%s %s %s, %s: %d of %d paths, worst %.1f ps" $mode $corner $side $class [lindex $figures 1] [llength $paths] [lindex $figures 0]]
 }
+
+# the worst path of each group that the layout manual names, whether or not it is among the 20
+set groups [list \
+  "macro read" [list -from [get_cells -quiet *u_macro]] \
+  "macro write" [list -to [get_cells -quiet *u_macro]] \
+  "lanes" [list -to [get_cells -quiet g_lane*]] \
+  "walker and stack" [list -to [get_cells -quiet u_walker*]] \
+  "pack" [list -to [get_cells -quiet u_pack*]] \
+  "result bus registers" [list -to [get_cells -quiet u_result*]] \
+  "input ports" [list -from [all_inputs -no_clocks]] \
+  "output ports" [list -to [all_outputs]] \
+]
+puts $report "# worst path of each group"
+foreach {group filter} $groups {
+  if {![llength [lindex $filter 1]]} {
+    puts "FAIL: group $group matches nothing"
+    exit 1
+  }
+  set found [find_timing_paths -path_delay $side {*}$filter -group_path_count 1 -sort_by_slack]
+  if {![llength $found]} {
+    puts [format "%s %s %s group %s: no timed path" $mode $corner $side $group]
+    continue
+  }
+  set path [lindex $found 0]
+  set line [format "%s %s %s group %s: worst %.1f ps, %s -> %s" $mode $corner $side $group [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  puts $line
+  puts $report $line
+}
+close $report
 puts "report: $::env(PATH_REPORT)"
