@@ -294,8 +294,8 @@ the requirements and the plan.
    * - R4-7
      - About 1% did not follow from the grid: 216 points of 5.5 cells each would give 2.5%.
      - medium
-     - the count and its base are stated: 90 groups left by the keep-outs, 405 spare cells and 90
-       tie cells of about 41,900 placed instances
+     - the count and its base are stated: 107 groups left by the keep-outs, 482 spare cells and
+       107 tie cells, 1.2% of the design's 40,833 placed instances
      - placement stage log
    * - R4-8
      - The chains were said to run through every flop, but the spare flops' scan inputs are tied; a

@@ -1,69 +1,309 @@
 let_builder integration notes
 =============================
 
-``let_builder`` is delivered as a hardened block: a routed database, its GDS and the hand-off
-views that ``make views`` writes to ``build/flow/views`` (abstract LEF, Liberty at SS and FF,
-SPEF at both corners, netlist and constraints). Ports, budgets and registers are given in the
-*let_builder interface*. The rules below bind the chip around the block.
+``let_builder`` is placed on the chip as a hardened block of 166.352 by 249.528 um. The chip's
+force-result bus passes through it from west to east, the node stream leaves it to the south,
+and the sequencer, the register bus, the clocks, the resets and the scan ports reach it from the
+north. ``make handoff`` builds the package for the chip from the routed layout into
+``build/handoff``. Ports, registers and the protocols at the ports are specified in the
+*let_builder interface*, and these notes give what the chip around the block must provide.
+Figures are from the layout of record r08 in the table of runs, and from the package that
+``make handoff`` built from that layout, unless a table names another run.
 
-Outline and pins
+Outline and orientation
+-----------------------
+
+==========================  ================================================================
+item                        value
+==========================  ================================================================
+die                         166.352 by 249.528 um, origin at the lower left corner
+core                        163.836 by 247.320 um
+orientation                 R0 only
+origin on the chip          x and y on multiples of 0.192 um
+layers taken by the block   M1 to M7 over the whole die, M7 open on the reserved tracks
+layers left to the chip     M8 and M9 between the block's supply straps, the reserved M7 tracks
+==========================  ================================================================
+
+The abstract gives no symmetry, so the block can be placed in R0 alone, with the result bus
+entering at the west edge. The pins lie on the block's own M4, M5 and M6 tracks and the
+reserved tracks on its M7 tracks, which the platform's track file lays at pitches of 0.048,
+0.048, 0.064 and 0.064 um with offsets of 0.012, 0.012, 0.016 and 0.016 um from the origin. The
+chip's tracks, laid by the same file from the chip's origin, meet them only where the block's
+origin lies on a common multiple of 0.048 and 0.064 um in x and in y, hence 0.192 um.
+
+Pins
+----
+
+Every signal pin is a rectangle on the die edge, 0.24 um deep on M4 and M6 and 0.084 um deep on
+M5, and its exact place is given by the abstract LEF. Budgets in ``func`` count from the mean
+clock arrival at the block's registers, as the *let_builder interface* (section Ports) states,
+and the scan ports take 2.0 ns in ``shift``.
+
+=====  ==============================================================  ======  =====  =======================
+edge   ports                                                           layers  pins   budget in ``func``
+=====  ==============================================================  ======  =====  =======================
+west   ``result_in_data``, ``result_in_valid``                         M4, M6  513    input 590 ps
+east   ``result_out_data``, ``result_out_valid``                       M4, M6  513    output 590 ps
+south  ``stream_valid``, ``stream_lane``, ``stream_data``              M5      260    output 650 ps
+south  ``stream_credit``                                               M5      6      input 650 ps
+north  ``load_valid``, ``load_last``, ``load_data``                    M5      258    input 530 ps
+north  ``load_ready``                                                  M5      1      output 530 ps
+north  ``pass_valid``, ``pass_data``                                   M5      161    input 590 ps
+north  ``pass_ready``                                                  M5      1      output 590 ps
+north  ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``, ``ahb_hwrite``,    M5      59     input 800 ps (fabric)
+       ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_hwdata``,
+       ``ahb_hready``
+north  ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``                M5      34     output 800 ps (fabric)
+north  ``core_clk``, ``fabric_clk``                                    M5      2      clocks
+north  ``core_rst_n``                                                  M5      1      input 590 ps
+north  ``fabric_rst_n``                                                M5      1      input 800 ps (fabric)
+north  ``scan_en``                                                     M5      1      held low, high in ``shift``
+north  ``scan_in``                                                     M5      8      input 590 ps
+north  ``scan_out``                                                    M5      8      output 800 ps (fabric)
+=====  ==============================================================  ======  =====  =======================
+
+The result bus takes every other M4 and M6 track in a band at mid-height (108.4 to 141.0 um),
+each output at the height of its input, so the chip's bus runs straight through the block's
+row. The bits alternate between M4 and M6. The stream pins lie within 8 um of the sides of the
+queue macro, near the middle of the south edge. The north pins are spread by the pin placer
+along the whole edge, with ``core_clk`` at x 39.0 um and ``fabric_clk`` at x 56.2 um.
+
+Every input is timed in the block with ``BUFx4_ASAP7_75t_R`` as its driver, and every output
+with a load of 5 fF. A driver weaker than that, or a longer wire, uses up part of the budget.
+
+Force-result bus
 ----------------
 
-==========================  ====================================================================
-item                        value
-==========================  ====================================================================
-die                         166.352 by 249.528 um (2 wide by 3 tall), core 163.836 by 247.320 um
-west edge                   ``result_in_*`` on M4 and M6, bits alternating, in a band at mid-height
-east edge                   ``result_out_*`` at the heights of the matching input bits
-south edge                  ``stream_*`` on M5, within 10 um of the queue macro's sides
-north edge                  ``load_*``, ``pass_*``, ``ahb_*``, clocks, resets and ``scan_*`` on M5
-signal layers               M2 to M7 inside the block, nothing above M7
-supply                      ``VDD`` and ``VSS`` on M9 straps of 1.6 um at a pitch of 21.6 um
-==========================  ====================================================================
+``result_out_data`` and ``result_out_valid`` repeat ``result_in_data`` and ``result_in_valid``
+two core cycles later. Each input pin meets one register of stage 1 directly, with hold buffers
+but no port buffer, in the west eighth of the core. Stage 2 stands in the east eighth and drives
+each output pin through an output buffer (``HB1xp67_ASAP7_75t_SL`` on every bit). The segment
+between the stages has a whole cycle inside the block, and the chip's segments on either side
+have the port budgets.
 
-Every fifth M7 track across the block, 520 tracks at 0.32 um, is kept free of any shape, supply
-included, for the chip's own nets. The chip may route over the block on those tracks and on M8
-and M9 between the block's straps.
+The timing models give these arcs over the 513 bits, at zero slew on the data and clock pins
+and 5 fF at the outputs, relative to the edge at the ``core_clk`` pin:
 
-Clocks and resets
------------------
+=============================  =========  =========
+arc                            SS         FF
+=============================  =========  =========
+west, setup, largest           29.0 ps    -10.1 ps
+west, hold, largest            131.4 ps   97.2 ps
+east, clock to output, latest  533.3 ps   287.2 ps
+east, clock to output, first   364.5 ps   214.3 ps
+=============================  =========  =========
 
-``core_clk`` and ``fabric_clk`` enter at the middle of the north edge, where the root buffers of
-both trees stand. The block's core tree has about 207 ps of latency at SS from the pin (sign-off
-run r05), which the top-level tree must allow for at the port registers of the neighbours. In
-``shift`` both pins must carry the same tester clock.
+The setup and hold figures carry the block's 5% OCV derates. The clock-to-output figures do
+not, because the chip's own derates apply to them. The west neighbour's data must be held at
+the pin for 131.4 ps at SS and 97.2 ps at FF after the ``core_clk`` edge reaches the block's pin.
+The input budget's minimum of 0 ps counts from the mean register arrival, 221.0 ps and 138.5 ps
+after that edge (section Clocks), so a chip that meets the budget also meets the hold. The
+package's Liberty check prints these figures at each build.
+
+Clocks
+------
+
+``core_clk`` and ``fabric_clk`` enter at the north edge, where the root buffers of both trees
+stand next to their pins. The two clocks are asynchronous in ``func``, and every crossing
+between them is synchronized inside the block. In ``shift`` both pins must carry the same
+tester clock.
+
+The chip's tree must balance the block's core registers against its own registers at the
+block's ports, with the block's insertion from the ``core_clk`` pin to its register clock
+pins:
+
+======  =====  ========  ========  ========
+corner  sinks  min       max       mean
+======  =====  ========  ========  ========
+SS      8508   211.0 ps  236.5 ps  221.0 ps
+TT      8508   156.6 ps  184.8 ps  167.7 ps
+FF      8508   126.8 ps  157.0 ps  138.5 ps
+======  =====  ========  ========  ========
+
+The figures are the rise arrivals in static timing with the extracted parasitics of the corner,
+propagated clocks and no OCV derate, with the port driven by ``BUFx4_ASAP7_75t_R``. Clock gates
+and macro clock pins are not counted. The package holds the same table, made at each build.
+The block's own skew is 34.6 ps at SS (record r08, the project's clock check), and the
+sign-off command reads 213 ps of mean latency at SS with its own extraction.
+
+Resets and credits
+------------------
 
 The network interface, the sequencer, the tree-build block and the neighbours of the
 force-result bus must be reset with the core domain, by the same ``core_rst_n``, because a core
-reset empties the block's queues and clears its credit counters. After a core reset the network
-interface must return its credits (up to 16 a lane) as one-cycle pulses on ``stream_credit``. It
-may start in the first cycle after the reset ends, and it must return each lane's credits
-without waiting for flits of another lane. ``core_rst_n`` and ``fabric_rst_n`` are released on
-an edge of their own clock and held for at least 16 core cycles and 8 fabric cycles, as the
-specification derives. Their func input budgets are 590 ps and 800 ps.
+reset empties the block's queues, clears its credit counters and drops the beats in the result
+pipe. ``core_rst_n`` and ``fabric_rst_n`` are active low and synchronous. Each must be
+asserted and released on an edge of its own clock and held for at least 16 core cycles and 8
+fabric cycles respectively, as the specification derives (section Resets). Their input budgets
+are 590 ps and 800 ps.
 
-Power
------
+After a core reset every lane has no credit. The network interface must return its credits (up
+to 16 a lane) as one-cycle pulses on ``stream_credit``, one bit a lane. It may start in the first
+cycle after the reset ends, and it must return each lane's credits without waiting for flits of
+another lane. A credit beyond 16 is dropped and sets ERRORS.credit_overflow.
 
-The sign-off command's drop analysis fed the grid at the M9 pins with ideal supplies and found
-1.79% of static drop at the typical corner, with 3 mW for each 256x128 and 64x256 macro and
-0.5 mW for the stack. The requirements share the 3% limit between the levels, because their
-drops add, so the chip's own grid down to the block's M9 pins has the remaining 1.2% at the
-block's power of 65 mW.
+Status crossing
+---------------
 
-Test
+The register bank runs on ``fabric_clk`` and answers at once from its own copies of the core's
+counters and flags. A four-phase handshake between the two clocks refreshes the copies
+continuously, so a read returns values at most 40 core cycles (47 ns) old. From four fabric
+cycles after a core reset starts until the bank sees it end, the copies read as zero and
+STATUS bit 3 reads one. The chip needs no synchronizer of its own for these registers, and no
+timing path of the chip crosses between the two clocks through the block.
+
+Scan
 ----
 
-Eight scan chains of 1,085 flops run from ``scan_in[7:0]`` to ``scan_out[7:0]``. ``scan_en``
-must be low in func. The chains end on fabric flops, and the only shift path between the two
-clock trees runs from core to fabric. ASAP7's scan flops have only an inverted output, so every
-chain inverts (an odd number of inversions along each chain), which the test patterns must
-allow for.
+==========================  ================================================================
+item                        value
+==========================  ================================================================
+chains                      eight, ``scan_in[i]`` to ``scan_out[i]``
+length                      1,085 flops each, 8,680 in all
+order                       core flops first, then 21 or 22 fabric flops at the tail
+shift clock                 the tester's 100 MHz on both ``core_clk`` and ``fabric_clk``
+shift enable                ``scan_en`` high in ``shift``, low in ``func``
+inversion                   every chain inverts from ``scan_in`` to ``scan_out``
+==========================  ================================================================
 
-Known limits of the views
--------------------------
+The core flops are cut into eight strips from west to east and each strip is walked from north
+to south. The fabric flops follow at the tails, walked back north, so the only shift path
+between the two clock trees runs from core to fabric. ASAP7's scan flops have only an inverted
+output, and each chain has an odd number of inversions, which the test patterns must allow for.
+No chain ends on the first stage of a synchronizer. The order of the flops along each chain is
+that of the SI connections in the netlist.
 
-The fakeram macros have typical timing views only and no layout, so timing through them and the
-power figures are estimates, and DRC and LVS take them as their LEF pins. The block's Liberty
-models are written from constraints without the driving cell of the clock ports, one corner a
-session.
+Supply
+------
+
+======  =====  =======================================  ==========================================
+layer   net    straps                                   place
+======  =====  =======================================  ==========================================
+M9      VDD    8, 1.6 um wide, 21.6 um apart            first at x 8.042 um, from y 1.071 to 248.409 um
+M9      VSS    8, 1.6 um wide, 21.6 um apart            first at x 5.442 um, from y 1.071 to 248.409 um
+M8      VDD    23, 0.288 um wide, 10.8 um apart         x 8.042 to 160.842 um, first at y 1.833 um
+M8      VSS    23, 0.288 um wide, 10.8 um apart         x 5.442 to 158.242 um, first at y 1.449 um
+======  =====  =======================================  ==========================================
+
+The M9 straps are the block's supply pins, and the M8 straps are given as pins too. The chip
+joins the block at the M9 straps, from its own M9 straps laid over them or from above. The
+chip may route on M8 and M9 between the straps.
+
+Power and IR drop
+-----------------
+
+The block draws 64.9 mW at the typical corner on the bench's workload in ``func``, 51.7 mW of it
+in the ten macros (record r08, sign-off power check). The macros have no power model of their
+own, so their share rests on what their Liberty states and on these assumptions:
+
+======================  =====  ================
+macro                   count  power each
+======================  =====  ================
+``fakeram_256x128``     8      3.0 mW
+``fakeram7_64x256``     1      3.0 mW
+``fakeram7_64x28``      1      0.5 mW
+======================  =====  ================
+
+With the supplies held ideal at the M9 pins, the static drop is 1.78% (12.49 mV) of 0.7 V at
+its worst, beside the stack macro (record r08, sign-off drop check). The requirements allow 3%
+from the bumps to the cells, and the drops of the two levels add, so the chip's grid down to the
+block's M9 pins must stay within 1.2% (8.5 mV) at the block's 64.9 mW.
+
+Reserved M7 tracks
+------------------
+
+One M7 track in five is kept free of any shape over the whole die height, supply included, for
+the chip's own nets:
+
+==========================  ================================================================
+item                        value
+==========================  ================================================================
+first track                 x 0.144 um from the origin
+pitch                       0.320 um (five M7 tracks)
+count                       520
+last track                  x 166.224 um
+opening in the abstract     0.176 um about each track
+==========================  ================================================================
+
+The chip may route one wire of the minimum width (0.032 um) on each reserved track. The abstract
+blocks M7 in strips of 0.144 um between the tracks. The kit's spacing table asks 0.072 um
+between a wire and a shape wider than 0.033 um, so each opening is the wire and 0.072 um on
+either side. The rule check of the package confirms that no shape of the block lies on a
+reserved track, and the LEF check confirms that the abstract opens every track of that list and
+no other.
+
+OpenROAD's global router merges the obstructions of a block into one rectangle a layer, so it
+offers no room on the reserved tracks, and a chip net over the block needs route guides of its
+own there. On a test top with the abstract of record r05, two nets given guides along the
+tracks at x 0.144 and 83.024 um were routed straight over the block on M7 by OpenROAD's
+detailed router with no violation, and nets to a south M5, a west M4, a west M6 and a north M5
+pin of the block were routed to them with none either.
+
+Spare cells
+-----------
+
+The block carries spare cells for metal-only changes, as the specification states (section
+Spare cells), placed at the points of an even grid of 13 by 18 that lie clear of the macros and
+the fenced regions:
+
+==========================  ================================================================
+item                        value
+==========================  ================================================================
+groups                      107, named ``spare_000`` to ``spare_106``
+cells of a group            ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, all RVT, with an
+                            ``SDFHx1`` scan flop in every fourth group and an ``ICGx1`` clock
+                            gate in every fourth
+count                       482 spare cells (428 gates, 27 scan flops, 27 clock gates) and
+                            107 tie cells
+names                       ``spare_NNN_KIND`` for the cells, ``spare_NNN_tie`` and
+                            ``spare_NNN_low`` for the tie cell and net
+inputs                      every input on the group's ``TIELOx1``
+outputs                     open
+==========================  ================================================================
+
+The spares are under ``dont_touch``, and an ECO releases the ones it uses. Unused spare flops
+stand outside the scan chains. An ECO that uses a spare flop must stitch it into a chain, and a
+spare clock gate it uses must take ``scan_en`` on its ``SE`` pin.
+
+Views and their limits
+----------------------
+
+===============================  ==============================================================
+file                             content
+===============================  ==============================================================
+``layout/final.def``             routed DEF of the block, as sign-off read it
+``layout/final.odb``             database written by OpenROAD from that DEF
+``layout/final.gds``             GDS streamed from that DEF
+``views/let_builder.lef``        abstract: pins, M8 and M9 supply pins, M1 to M7 blocked
+``views/let_builder_slow.lib``   timing model at SS, also ``_typical`` (TT) and ``_fast`` (FF)
+``views/let_builder_slow.spef``  extracted parasitics at SS, also at TT and FF
+``views/let_builder.v``          netlist
+``views/let_builder_func.sdc``   constraints of ``func`` as timed, also of ``shift``
+``views/clock_insertion.txt``    the insertion delays of section Clocks
+``checks/``                      rule check with its report, and the LEF and Liberty checks
+``doc/``                         these notes and the *let_builder interface*
+``flow/``                        the flow library, which runs with the kit and the tools named
+                                 in its README
+``MANIFEST.txt``                 sha256 of every file, the commit, the tool versions, and
+                                 which tool wrote and reads each file
+===============================  ==============================================================
+
+The views have these limits:
+
+* The fakeram macros have typical timing views only, so timing through them, and the power
+  and drop figures, are estimates. Their timing carries twice the OCV derate in the block's
+  constraints, and so do the models' arcs that pass them.
+* The fakeram macros have no layout in the kit. Their cells in the GDS are empty, so DRC and
+  LVS take them as their LEF pins, and the chip's own GDS merge sees black boxes there.
+* The timing models are written one corner a session, from the ``func`` constraints without
+  the port drivers, because a model counts the driver of the clock port into every arc. They
+  model ``func`` alone. ``shift`` is timed at the chip from the netlist, the SPEF and the
+  ``shift`` constraints.
+* The models' setup and hold arcs carry the block's OCV derates, so the chip must not derate
+  them again. Their clock-to-output arcs carry none, and the chip's derates apply to them.
+* Compared with flat timing of the netlist and SPEF, the models are optimistic by at most
+  0.28 ps at SS and 0.20 ps at FF, and pessimistic by at most 14.2 ps at SS and 7.2 ps at FF
+  (the first clock to output of ``ahb_hrdata``). The package's Liberty check holds optimism to 5 ps,
+  below the 8 ps hold margin of the block's ECO, and pessimism to 25 ps, about one hold
+  buffer at SS, which is all that it can cost the chip.
+* M1 to M6 are blocked over the whole die, so the chip cannot route over the block below M7.

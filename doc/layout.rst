@@ -150,8 +150,10 @@ edges. The blockages are removed before detailed placement, because a DEF that h
 refused by the DEF readers. Every port that meets logic then gets a buffer. A port whose only
 other pin is a flop (the result-bus inputs and the credit inputs) keeps its direct connection,
 because there a buffer adds a cell and a wire beside the flop and nothing else, and such
-buffers crowded the tracks at the edge of the stage 1 region (record r05). Design-rule repair, detailed placement and a placement improvement
-follow. Timing is read at SS from the placed database with placement parasitics, ideal clocks,
+buffers crowded the tracks at the edge of the stage 1 region (record r05). Before the ports are
+buffered the spare cells of the specification are placed on their grid, under ``dont_touch``:
+107 groups, 482 spare cells and 107 tie cells (record r06). Design-rule repair, detailed
+placement and a placement improvement follow. Timing is read at SS from the placed database with placement parasitics, ideal clocks,
 the scan flops, the clock gates, the derates and the uncertainties of the func constraints.
 
 =============================  ================================
@@ -184,11 +186,19 @@ Clock tree
 Both trees are built in one run of the tree builder from the placed design. The root buffer
 stands next to ``core_clk`` in the middle of the north edge. Trunk levels use ``BUFx12f`` and
 ``BUFx16f`` in LVT, the leaf levels ``BUFx4``, ``BUFx6f`` and ``BUFx8`` in LVT, and the builder
-aims at 50 ps of slew at the sinks at SS and 40 ps of skew. Clock nets that reach no register or
-macro clock pin are routed on M5 to M7 only, with double spacing. Double width is not asked for,
-because the router writes a doubled width as taper and then drops the spacing as well. The macro
-clock pins stay on the register tree, so each macro is clocked within the skew of the registers
-around it.
+aims at 50 ps of slew at the sinks at SS and 40 ps of skew. The macro clock pins stay on the
+register tree, so each macro is clocked within the skew of the registers around it.
+
+The clock nets above the leaf level (62 in the routed design: every net that drives a buffer or
+a clock gate) must route on M5 to M7. Three things stood in the way, and the clock stage mends
+two of them before repair. A clock gate and the root buffer of its tree were often placed in
+one routing cell (0.57 um), and the global router gives such a link no guide on M5 to M7, so
+each such buffer moves 2 um from its gate, towards its own loads (12 buffers). A tree cell
+whose pin stands beside an M5 supply strap finds no free M5 track above the pin, and the router
+then reached M5 off the cell with up to 1.25 um of M4, so those cells move by whole sites until
+their pins are 0.1 um clear of every strap (31 cells). The nets above the leaf level then get
+the double spacing rule on M5 to M7. Double width is not asked for, because the router writes a
+doubled width as taper and then drops the spacing as well.
 
 After the tree the constraints are read again with ``::clock_tree_built`` set, so the port
 budgets count from the mean clock arrival of the built tree. Timing is then repaired at SS and FF
@@ -219,9 +229,13 @@ gate and its branch. Every gate's delay is listed in ``build/flow/reports/eco_tr
 Routing
 -------
 
-Signals route on M2 to M7, clock trunks on M5 to M7, and M8 and M9 carry only the supply grid.
-The reserved M7 tracks are routing blockages from the floorplan and stay free. Every layer keeps
-25% of its global-routing capacity in reserve for pin access.
+Signals route on M2 to M7, clock nets above the leaf level on M5 to M7, and M8 and M9 carry only
+the supply grid. The reserved M7 tracks are routing blockages from the floorplan and stay free.
+Every layer keeps 25% of its global-routing capacity in reserve for pin access. The clock nets
+above the leaf level are held to M5 to M7 by the layout tool's own net setting, which repair
+buffers on them inherit, and the detailed router takes them first, with vias kept inside the
+pins on M1 and M2. Routed first, their pins get the via stacks over the cell before signal wires
+fill M4 and M5 around them.
 
 The routing stage runs global routing, then repairs slew, setup (5 ps margin) and hold (5 ps
 margin) on the global routes with ``scan_en`` free, legalizes, and updates the routes of the
@@ -252,19 +266,27 @@ reserve, and in r04, with a buffer on every port, 53.
 ECO
 ---
 
-The ECO stage runs twice on the routed database. The first session reads the func constraints
-and repairs setup and hold. The second reads the shift constraints and repairs hold only,
-because in shift both trees run from the tester clock, so the paths into the synchronizers
-between core and fabric, whose hold checks func cuts, are timed for hold. A session that finds
-setup under 0 ps or hold under 3 ps removes the fill, repairs on the incremental global routes,
-legalizes, removes the wires of every net whose pins changed or moved, routes those nets again in
-detail and fills the rows anew. Otherwise it saves the design unchanged. The shift session writes
-``build/flow/eco.odb`` and the sign-off inputs ``build/flow/final.def`` and
+The ECO stage runs three sessions on the routed database. The first reads the func
+constraints and repairs setup and hold. The second reads the shift constraints and repairs hold
+only, because in shift both trees run from the tester clock, so the paths into the
+synchronizers between core and fabric, whose hold checks func cuts, are timed for hold. A
+session that finds setup under 0 ps or hold under 3 ps removes the fill, repairs on the
+incremental global routes, legalizes, removes the wires of every net whose pins changed or
+moved, routes those nets again in detail and fills the rows anew. Otherwise it saves the design
+unchanged.
+
+The third session mends the pin access of the clock nets above the leaf level. The router can
+land a pin's via stack on the M3 track just beside the cell, 20 to 35 nm off its footprint,
+which rule (a) does not allow. The session finds every clock wire on M2 to M4 that lies off
+every cell of its net, moves the nearest cell two sites towards it, holds the moved cells firm
+while their neighbours are legalized, and routes the touched nets again, for up to three rounds.
+It writes ``build/flow/eco.odb`` and the sign-off inputs ``build/flow/final.def`` and
 ``build/flow/final.v`` before any extraction.
 
-In run r05 the func session repaired hold from +1.6 ps to +8.0 ps and rerouted 1,338 nets. The
-shift session started at -48.2 ps of hold, repaired it to +8.0 ps and rerouted 163 nets, with
-no router violation left.
+In run r08 the func session found nothing to repair (setup +65.4 ps, hold +7.7 ps with the
+flow's estimate). The shift session started at -46.3 ps of hold, repaired it and rerouted 696
+nets. The pins session moved three clock buffers in one round and rerouted 17 nets, and found
+no clock wire off a cell in its second round. The router had no violation left.
 
 GDS and views
 -------------
@@ -316,6 +338,42 @@ power                          65.0 mW, 51.7 mW of it in the macros
 
 The own checks that follow it in ``make signoff`` pass, but for rule (a) of the rule check,
 which finds 30 clock wire pieces of nets above the leaf level on M2 to M4 (record r05).
+
+Timing margins by group
+-----------------------
+
+``make paths`` reads the 20 worst setup paths at SS and hold paths at FF of each mode from the
+routed design, with parasitics extracted by the platform's rules, and the worst path of each
+group below whether or not it is among them. On the layout of run r08 its worst figures lie
+within 2.2 ps of the sign-off run's (setup +75.7 ps against +73.5 ps, hold +7.9 ps against
++7.6 ps), which extracts with its own rules.
+
+============================  ==========  =======  ===============================================
+group                         setup, SS   hold,    what limits it
+                              func (ps)   FF (ps)
+============================  ==========  =======  ===============================================
+lanes (clamp, square, sum)    +75.7       +11.7    the pass-buffer select to the clamp stage's
+                                                   ``distance`` registers (all 20 worst setup paths)
+walker and stack loop         +143.3      +11.1    result-buffer state in pack to the walker's
+                                                   issue reservation
+pack                          +149.3      +7.9     credit counters, and for hold the scan inputs
+                                                   of neighbouring flops
+result bus stages             +268.3      +10.5    ``core_rst_n`` to the stage valid bits, and for
+                                                   hold the scan inputs
+input ports                   +135.1      +12.0    ``load_valid`` to the store's write data, and
+                                                   for hold the AHB address into the register bank
+output ports                  +181.5      +55.8    the stream output registers to their pins
+macro reads                   +476.8      +186.4   record read data into the record register
+macro inputs                  +381.9      +16.6    queue address, and for hold the record write data
+============================  ==========  =======  ===============================================
+
+In shift the worst setup slack is +7.7 ns (the 10 ns tester clock), and hold is the same as in
+func at FF, because the worst hold paths of both modes end on scan inputs. No group's setup
+margin rests on an estimate. The macro groups rest on the fakeram views, which are typical only:
+the read paths keep 477 ps beyond a 10% derated access time of 218 ps, so an SS access time up
+to three times the typical one would still meet, and the macro inputs keep 16.6 ps of hold at FF
+beyond the typical 50 ps requirement. That assumption is stated in the constraints beside the
+macros' derate.
 
 Constraints
 -----------

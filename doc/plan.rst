@@ -490,9 +490,9 @@ Spare cells
 -----------
 
 The block carries spare cells for metal-only changes. They are placed after the first
-placement at the points of an even grid of 12 by 18 over the core, leaving out points whose
-group would come within 2 um of a macro or enter a fenced region. That leaves 90 groups, with
-405 spare cells and 90 tie cells, about 1% of the block's 41,900 placed instances. Each point
+placement at the points of an even grid of 13 by 18 over the core, leaving out points whose
+group would come within 2 um of a macro or enter a fenced region. That leaves 107 groups, with
+482 spare cells and 107 tie cells, about 1.2% of the design's 40,800 placed instances. Each point
 holds one group:
 
 ========================  ==============================================================

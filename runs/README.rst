@@ -82,6 +82,44 @@ says otherwise. A record of each run that decided something is in this folder.
      - 0
      - 40,520
 
+   * - r06
+     - 07f1c85
+     - whole sign-off, PASS
+     - 6
+     - 31,367
+     - 41,866
+     - +72.8 (SS, routed, extracted)
+     - 0
+     - +7.6 (FF)
+     - 5 edges over the 25% reserve by one track, none over capacity
+     - 0
+     - 40,520
+   * - r07
+     - layout a8d6c29, sign-off 38e5362
+     - whole sign-off, PASS
+     - 6
+     - 31,367
+     - 41,422
+     - +73.5 (SS, routed, extracted)
+     - 0
+     - +7.6 (FF)
+     - 2 edges over the 25% reserve by one track, none over capacity
+     - 0
+     - 40,520
+   * - r08
+     - 82096d5
+     - whole sign-off, PASS, every own check passed
+     - 6
+     - 31,367
+     - 41,422
+     - +73.5 (SS, routed, extracted)
+     - 0
+     - +7.6 (FF)
+     - 2 edges over the 25% reserve by one track, none over capacity
+     - 0
+     - 40,520
+
+
 Records
 -------
 
@@ -89,3 +127,6 @@ Records
 * *r03: first whole sign-off* (``r03_first_signoff.rst``)
 * *r04: port buffers, shift hold and padding* (``r04_signoff_pass.rst``)
 * *r05: no port buffer beside a single flop* (``r05_port_buffers.rst``)
+* *r06: clock nets above the leaf level on M5 to M7, spare cells* (``r06_clock_layers.rst``)
+* *r07: the leaf level without clock gates, and stubs that reach one pin* (``r07_leaf_level.rst``)
+* *r08: clock pin access mended by ECO* (``r08_pin_access_eco.rst``)
