@@ -5,8 +5,8 @@ The block is laid out flat on ASAP7 by a make flow of eight stages: synthesis, f
 grid, placement, clock tree, routing, ECO and GDS. Each stage reads the database of the one
 before and saves its own under ``build/flow``. A stage is redone only when the content of one of
 its inputs changes. The make targets and the tool behind each are listed in *Tools*, section
-Steps. The figures come from the make run of record r05 in the table of runs (commit 5621e52,
-``LANES`` = 6), unless a table names another run. The flow from synthesis to the hand-off views
+Steps. The figures come from the make run of record r08 in the table of runs (commit 82096d5,
+``LANES`` = 6), unless a table or paragraph names another run. The flow from synthesis to the hand-off views
 takes about 80 s on 8 threads.
 
 .. image:: images/routed.png
@@ -160,9 +160,9 @@ the scan flops, the clock gates, the derates and the uncertainties of the func c
 figure                         value
 =============================  ================================
 cells after synthesis          31,367 (8,680 registers)
-placed instances (no taps)     36,147
-Vt mix of placed instances     RVT 86.7%, LVT 8.0%, SLVT 5.3%
-worst setup slack at SS        +0.071 ns
+placed instances (no taps)     36,772, with 589 spare and tie cells
+Vt mix of placed instances     RVT 86.3%, LVT 8.3%, SLVT 5.4%
+worst setup slack at SS        +0.078 ns
 total negative slack           0
 =============================  ================================
 
@@ -214,11 +214,11 @@ core skew exceeds 80 ps at either corner or the core insertion exceeds 350 ps at
 figure (after the ECO)         SS             FF
 =============================  =============  =============
 core sinks                     8,518          8,518
-core insertion                 178 to 243 ps  111 to 157 ps
-core skew                      64.1 ps        46.3 ps
+core insertion                 187 to 248 ps  114 to 165 ps
+core skew                      61.0 ps        50.9 ps
 fabric sinks                   172            172
-fabric insertion               106 to 127 ps  61 to 76 ps
-fabric skew                    21.0 ps        14.5 ps
+fabric insertion               108 to 132 ps  63 to 79 ps
+fabric skew                    23.4 ps        15.6 ps
 =============================  =============  =============
 
 The builder resized the ``ICGx4`` gates of the RTL by their load: ``ICGx8DC`` on the eight
@@ -249,19 +249,23 @@ platform's rules and writes ``build/flow/route.spef`` for the ECO.
 =============================  ==================================================
 figure                         value
 =============================  ==================================================
-global route, after repair     12 gcell edges over the reserve, by 1 track each
+global route, after repair     2 gcell edges over the reserve, by 1 track each
 gcell edges over capacity      0
 router violations              0
 antenna violations             0
-setup at SS, routed            +69.0 ps
-hold, routed                   +1.6 ps
+setup at SS, routed            +65.4 ps
+hold, routed                   +7.7 ps
 =============================  ==================================================
 
-The edges left over the reserve lie at the west edge of the stream output strip and at the M4
-pin edges of the queue macro and of a payload macro, where the macros' pins take every other
-track. Real capacity is not exceeded anywhere, and detailed routing has no violation. In run
-r03, before the port buffers and the padding in every session, four edges were left over the
-reserve, and in r04, with a buffer on every port, 53.
+The figures are those of run r08. The two edges left over the reserve lie in the routing cells
+that straddle the queue macro's west edge (x 66.12 to 66.69 um), where each M4 pin of the macro
+takes its own track, so that the reserve leaves 6 tracks and the pins' own wires use 7. Real
+capacity is not exceeded, the edges carry M4 pin wires of the block alone, no M7 track is used
+there, and detailed routing has no violation. The edges at the west end of the stream output
+strip went when the stream pins were kept 2 um inside the strip's ends (run r06), and those at
+a payload macro's pin edge when the clock nets left M2 to M4 (run r07). In run r03, before the
+port buffers and the padding in every session, four edges were left over the reserve, in r04,
+with a buffer on every port, 53, and in r05 12.
 
 ECO
 ---
@@ -318,26 +322,27 @@ because a timing model counts the clock port's driving cell into every arc.
 Sign-off
 --------
 
-The whole sign-off run on the layout of r05 (``make signoff``, about 10 minutes) ended with
-SIGNOFF PASS: 29 checks passed, and frozen, antenna, rebuilt, levels and faults had nothing to
-judge.
+The whole sign-off run on the layout of r08 (``make signoff`` with ``--record``, about 10
+minutes, and 3.5 more for the own checks) ended with SIGNOFF PASS: 28 checks passed, and
+frozen, antenna, rebuilt, levels, faults and record had nothing to judge.
 
 =============================  ===============================================
 figure                         value
 =============================  ===============================================
-placed cells                   41,920
+placed cells                   41,422, of them 482 spare cells and 107 tie cells
 utilization                    47.4%
-setup slack, func              +87.5 ps at SS, +264.2 ps at TT, +333.9 ps at FF
-hold slack, func and shift     +23.6 ps at SS, +15.0 ps at TT, +7.8 ps at FF
+setup slack, func              +73.5 ps at SS, +267.9 ps at TT, +329.8 ps at FF
+hold slack, func and shift     +23.3 ps at SS, +14.8 ps at TT, +7.6 ps at FF
 setup slack, shift             +7.73 ns at SS
-clock latency and skew         207 ps and 26.5 ps (core registers, SS)
+clock latency and skew         213 ps and 28.9 ps (core registers, SS)
 router violations              0
-static drop                    12.56 mV (1.79%)
-power                          65.0 mW, 51.7 mW of it in the macros
+static drop                    12.49 mV (1.78%)
+power                          64.9 mW, 51.7 mW of it in the macros
 =============================  ===============================================
 
-The own checks that follow it in ``make signoff`` pass, but for rule (a) of the rule check,
-which finds 30 clock wire pieces of nets above the leaf level on M2 to M4 (record r05).
+The own checks that follow it in ``make signoff`` all pass: skew and insertion, the SLVT share,
+the three rules of the rule check, the scan shift through the eight chains and the four-state
+check (record r08).
 
 Timing margins by group
 -----------------------
