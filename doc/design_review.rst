@@ -425,27 +425,32 @@ Results
 -------
 
 The runs named above gave these results on the frozen RTL (commit 518836d) and the layout of
-record r05 in the table of runs.
+record r08 in the table of runs.
 
 =============================================  =================================================
 test or run                                    result
 =============================================  =================================================
 bench ``workload``, ``opening``                pass
 bench ``figures``                              pass: ``descent_cycles`` 7, ``sibling_stall_cycles``
-                                               0, ``stream_gap_cycles`` 1
-bench ``backpressure``, ``malformed``          pass
+                                               0, ``stream_gap_cycles`` 1, node tests of every
+                                               pass equal to the reference model's
+bench ``backpressure``, ``malformed``          pass, node tests of every failing pass equal to
+                                               the reference model's
 bench ``core_reset``, ``fabric_reset``,        pass
 ``both_resets``, ``crossing``
-bench ``races``                                pass
-Murphi walker and link models                  pass (1,052,450 and 242,586 states), and each
-                                               fails on its broken rule
+bench ``races``, ``handshake``                 pass
+lane-index check over the 11 bench runs        pass, every read in range, and fails on a forced
+                                               index
+Murphi walker, link and status models          pass (1,052,450, 242,586 and 91,772 states), and
+                                               each fails on its broken copies
+mutants                                        29 of 30 caught, 18 of 20 in control (r08)
 early sign-off run on the placed layout        pass
-placed timing at SS                            +52.7 ps (run r02), +87.5 ps routed (r05)
-whole sign-off run                             SIGNOFF PASS (r05)
+placed timing at SS                            +52.7 ps (run r02), +73.5 ps routed (r08)
+whole sign-off run                             SIGNOFF PASS (r08)
 floorplan check                                pass, and fails on a turned macro
-skew and insertion script                      pass: 40.3 ps and 218 ps at SS, extracted (r05)
-rule-check script                              rule (a) fails with 30 clock wire pieces on M2 to
-                                               M4, rules (b) and (c) pass (r05)
+skew and insertion script                      pass: 34.6 ps and 221.7 ps at SS, extracted (r08)
+rule-check script                              rules (a), (b) and (c) pass (r08), and each fails
+                                               on its planted fault
 =============================================  =================================================
 
 The bench ran in Verilator, as the sign-off command runs it, and in the simulator at two seeds.
