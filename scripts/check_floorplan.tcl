@@ -130,7 +130,9 @@ expect {$strip ne "NULL" && [microns [[lindex [$strip getBoundaries] 0] getDY]] 
 
 # scan: every flop a scan flop, eight balanced chains from scan_in to scan_out
 set plain [lmap inst [$block getInsts] { if {[string match DFF* [[$inst getMaster] getName]]} { set inst } else continue }]
-set scan_flops [lmap inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { set inst } else continue }]
+# spare flops keep SE and SI on their tie cell until an ECO uses them, so they stand outside
+set scan_flops [lmap inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]] && ![regexp {^spare_[0-9]+_} [$inst getName]]} { set inst } else continue }]
+set spare_flops [lmap inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]] && [regexp {^spare_[0-9]+_} [$inst getName]]} { set inst } else continue }]
 expect {[llength $plain] == 0} "no flop without a scan twin ([llength $plain])"
 # nets one buffer or inverter further on, where repair put them in
 proc through_buffers {nets} {
@@ -184,7 +186,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   lappend lengths $length
 }
 expect {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1} "chains balanced within one flop ($lengths)"
-expect {[tcl::mathop::+ {*}$lengths] == [llength $scan_flops]} "chains hold all [llength $scan_flops] scan flops"
+expect {[tcl::mathop::+ {*}$lengths] == [llength $scan_flops]} "chains hold all [llength $scan_flops] scan flops, [llength $spare_flops] spare flops outside"
 
 # layers: one M7 track in five reserved, supply wiring on M7 only as via pads off those tracks
 set m7 [$tech findLayer M7]
