@@ -130,3 +130,4 @@ Records
 * *r06: clock nets above the leaf level on M5 to M7, spare cells* (``r06_clock_layers.rst``)
 * *r07: the leaf level without clock gates, and stubs that reach one pin* (``r07_leaf_level.rst``)
 * *r08: clock pin access mended by ECO* (``r08_pin_access_eco.rst``)
+* *Release 1.0* (``release_1.0.rst``)
