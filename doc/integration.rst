@@ -304,6 +304,6 @@ The views have these limits:
 * Compared with flat timing of the netlist and SPEF, the models are optimistic by at most
   0.28 ps at SS and 0.20 ps at FF, and pessimistic by at most 14.2 ps at SS and 7.2 ps at FF
   (the first clock to output of ``ahb_hrdata``). The package's Liberty check holds optimism to 5 ps,
-  below the 8 ps hold margin of the block's ECO, and pessimism to 25 ps, about one hold
+  below the 8 ps hold margin to which the block's clock stage repairs, and pessimism to 25 ps, about one hold
   buffer at SS, which is all that it can cost the chip.
 * M1 to M6 are blocked over the whole die, so the chip cannot route over the block below M7.

@@ -304,20 +304,24 @@ cells stay empty in ``build/flow/final.gds`` and are black boxes at sign-off.
 The hand-off views are written to ``build/flow/views``, each corner in a session of its own with
 only that corner's Liberty loaded:
 
-==========================  ===============================================================
-file                        content
-==========================  ===============================================================
-``let_builder.lef``         abstract, every used layer blocked over the die
-``let_builder_slow.lib``    timing model at SS
-``let_builder_fast.lib``    timing model at FF
-``let_builder_slow.spef``   extracted parasitics (the kit has one RC set, so both agree)
-``let_builder_fast.spef``   extracted parasitics
-``let_builder.v``           netlist
-``let_builder.sdc``         func constraints as timed, with the built tree's budgets
-==========================  ===============================================================
+==============================  ===========================================================
+file                            content
+==============================  ===========================================================
+``let_builder.lef``             abstract as the layout tool writes it, every used layer
+                                blocked over the die
+``let_builder_slow.lib``        timing model at SS, also ``_typical`` (TT) and ``_fast`` (FF)
+``let_builder_slow.spef``       extracted parasitics at SS, also at TT and FF
+``let_builder.v``               netlist
+``let_builder.sdc``             func constraints as timed, with the built tree's budgets
+==============================  ===========================================================
 
 The models are timed from a copy of the func constraints without the ``set_driving_cell`` line,
-because a timing model counts the clock port's driving cell into every arc.
+because a timing model counts the clock port's driving cell into every arc. Each session writes
+the SPEF of its corner and reads it back before the model is written, because the timer sees an
+extraction only through a SPEF that it has read. Before that was done (run r05) the models were
+timed without wires and were optimistic by up to 213 ps. ``make handoff`` builds the package for
+the chip from these views, with the abstract LEF opened on the reserved M7 tracks, as the
+*let_builder integration notes* describe.
 
 Sign-off
 --------

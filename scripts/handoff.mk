@@ -9,7 +9,7 @@ HANDOFF_STA = $(HANDOFF_TIME) sta -threads 4 -no_init -no_splash -exit
 export TYPICAL_LIB_FILES := $(call LIBS_AT,TT)
 
 LEF_CHECK = python3 scripts/check_lef.py --tech $(TECH_LEF) --ports doc/interface.rst --edges doc/integration.rst
-# An optimistic model arc must stay below the 8 ps hold margin of the ECO. A pessimistic one may
+# An optimistic model arc must stay below the 8 ps hold margin of the clock stage's repair. A pessimistic one may
 # reach the delay of one hold buffer at SS (HB1xp67, 26 ps), which is all it can cost the chip.
 LIBERTY_OPTIMISM_PS ?= 5.0
 LIBERTY_PESSIMISM_PS ?= 25.0
