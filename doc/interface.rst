@@ -122,12 +122,13 @@ no effect, and unlisted addresses read as zero. ``ahb_hresp`` is always OKAY.
 offset   register          type  fields
 =======  ================  ====  =========================================================
 0x000    ``ID``            RO    31:8 0x4C4554, 7:0 LANES
-0x004    ``CONTROL``       RW    0 hold: no new pass starts. 1 clear: core counters are held
-                                 at zero. Both are taken by the core only between passes
+0x004    ``CONTROL``       RW    0 hold: no new pass starts. 1 clear: the core counters, and
+                                 from release 1.1 ERRORS, are held at zero. Both are taken by
+                                 the core only between passes
 0x008    ``STATUS``        RO    0 pass in the walker or pack, 1 tree loaded, 2 loading,
                                  3 core in reset, 26:16 loaded node count
 0x00C    ``ERRORS``        RO    4:0 OR of the error flags of every pass since the core
-                                 reset, 5 credit_overflow
+                                 reset (release 1.1: or since the clear), 5 credit_overflow
 0x010    ``PASSES``        RO    passes ended, with or without an error, counted when the
                                  walker commits the end entry
 0x014    ``NODES_TESTED``  RO    node addresses issued to the lanes, squashed ones included
@@ -137,11 +138,32 @@ offset   register          type  fields
 =======  ================  ====  =========================================================
 
 CONTROL resets to zero with the fabric domain. The counters are 32 bits, wrap, are cleared
-by the core reset, and count each event one cycle after it. CONTROL.clear holds only the four
-counters at zero. ERRORS, ``credit_overflow`` included, stays set until a core reset. Registers at 0x008 to 0x01C are copies that the status handshake
+by the core reset, and count each event one cycle after it. In release 1.0 CONTROL.clear holds
+only the four counters at zero, and ERRORS, ``credit_overflow`` included, stays set until a core
+reset. From release 1.1 the clear holds ERRORS at zero as well (section Clearing below).
+Registers at 0x008 to 0x01C are copies that the status handshake
 refreshes continuously, at most 40 core cycles old. From four fabric cycles after a core
 reset starts until the bank sees it end (within four fabric cycles after it ends) they read as
 zero, except STATUS bit 3, which reads one.
+
+Clearing
+~~~~~~~~
+
+The core keeps its own clear bit. At every core clock edge at which the walker is idle, the bit
+takes CONTROL.clear as seen through the two-flop synchronizer. While a pass is in the walker
+the bit keeps its value, so a clear written during a pass is taken in the first cycle after
+the pass's end entry, when the walker has gone idle. At every edge at which the core's clear
+bit is one, the four counters are set to zero instead of counting. In release 1.1 ERRORS is
+set to zero at the same edges instead of taking new flags, so software can clear the sticky
+flags without a core reset. A flag is recorded at the edge that ends the cycle in which it is
+raised: a pass's flags at the edge that commits its end entry, ``credit_overflow`` at the edge
+that drops the credit.
+
+To clear, software writes CONTROL.clear, reads ERRORS and the counters until they read zero,
+and writes CONTROL.clear back to zero. A flag raised while the clear is held is lost.
+The outcomes where the clear meets an error on the same flag are listed in the table below.
+A release 1.0 block leaves ERRORS alone in every one of these cases, and only a core reset
+clears it.
 
 Where requests meet
 -------------------
@@ -184,3 +206,24 @@ Where requests meet
      - dropped
    * - CONTROL written during a pass
      - taken when the pass ends
+   * - error flag raised in the cycle in which the core takes the clear (release 1.1)
+     - recorded at that edge, since the core's clear bit is still zero in that cycle, and set to
+       zero at the next edge. The bit is lost unless a status snapshot captures it in that cycle
+   * - error flag raised while the core's clear bit is one (release 1.1)
+     - dropped. ERRORS stays zero, and the flag is not recorded when the clear ends
+   * - CONTROL.clear set during a pass (release 1.1)
+     - taken in the cycle after the pass's end entry. The pass's own flags, recorded at its end
+       entry, are set for two cycles and then cleared with the rest. A pass that starts while the
+       core's clear bit is one keeps the bit at one until its end entry, also if software drops
+       CONTROL.clear meanwhile, so its flags are dropped
+   * - status snapshot taken in the first cycle of the clear (release 1.1)
+     - holds ERRORS and the counters from before the clear, because they are set to zero at the
+       end of that cycle. The next snapshot holds zero, so reads return the old values for at
+       most one handshake loop (40 core cycles) after the clear is taken
+   * - core reset while CONTROL.clear is set (release 1.1)
+     - the reset clears ERRORS, the counters and the core's clear bit. CONTROL keeps its value,
+       and the core takes the clear again at the first edge after it is out of reset, when the
+       walker is idle, so ERRORS stays at zero until software drops the clear
+   * - fabric reset while CONTROL.clear is set (release 1.1)
+     - CONTROL returns to zero, and the core drops its clear bit at the first edge at which the
+       walker is idle and the synchronizer shows the zero. Flags recorded after that edge stay set

@@ -336,7 +336,10 @@ are registers. It is dropped with the rest of the domain's state.
 The network interface, the sequencer, the tree-build block and the result bus's neighbours are
 reset with the core domain. The network interface returns its credits after the reset. The
 core takes the bank's control bits only while the walker is idle (hold is sampled when a pass
-would start), so a pass in progress completes with the values it started with.
+would start), so a pass in progress completes with the values it started with. A core reset
+clears the core's copy of the clear bit. From release 1.1 the clear also holds ERRORS at zero,
+and since CONTROL keeps its value through a core reset, the core takes the clear again at the
+first edge after the reset ends, so ERRORS stays at zero while the clear is set.
 
 Each domain sees the other's reset through a synchronized flag, which follows the reset's
 start and end within four cycles of its own clock. The register bank answers accesses to
@@ -529,6 +532,34 @@ placed between the reserved M7 tracks, never on them. Signals route on M2 to M7.
 must stay within 3% of the supply at the sign-off power corner (typical, 0.7 V, so 21 mV) on
 each rail, with 3 mW for each 256x128 and 64x256 macro
 and 0.5 mW for the stack, at the workload's power.
+
+Release 1.1
+-----------
+
+Release 1.1 changes one register behaviour: CONTROL.clear holds ERRORS at zero as well as the
+four counters, taken by the core only between passes, so that software can clear the sticky
+error flags without a core reset. The ports, the register map, the status handshake and every
+other behaviour stay as in release 1.0. The cases where the clear meets an error are given in
+the interface manual (*let_builder interface*, sections Clearing and Where requests meet).
+
+In the RTL the change is one term in the status unit: the six ERRORS flops are reset by the
+core's clear bit as the counters are. The snapshot and the crossing are unchanged, so the
+status handshake model needs no change. The change is made on the released layout as a
+metal-only ECO (level ``let_builder_eco1``). The 1.0 RTL and scripts stay as they are, and make
+rebuilds the 1.0 database from them. The RTL and testbench changes are a patch that make
+applies to a copy.
+
+Each ERRORS flop's next state becomes the 1.0 next state AND NOT clear, built from two spare
+cells near the flop: a ``NAND2x1`` of the 1.0 next state and the inverted clear, and an
+``INVx2`` that drives the flop's D pin. The clear flop's ``QN`` output is a weak driver and the
+ERRORS flops lie up to 75 um away, so the inverted clear reaches the NAND gates through two
+spare ``BUFx2`` cells beside the clear flop, one for the flops to its north and one for the
+flop to its south. Fourteen spare cells are used, each gate from the nearest group that has
+it free. No cell is added, moved, removed or resized, the spare flops and clock gates stay
+unused, and the clock tree and the M8 and M9 grid are not touched. The changed nets are
+routed again on M2 to M4 alone, so the change needs new masks for M2 to M4 and V1 to V3 only.
+The sign-off configuration of the ECO holds the start database's placement, base layers, pins,
+outline, ports, clock tree and power grid frozen.
 
 Protocol models
 ---------------
