@@ -9,3 +9,8 @@ proc keep_clock_layers {nets} {
 proc first_nets_option {nets} {
   list -first_nets $nets
 }
+
+# nets of a metal-only change keep to the layers whose masks it may change
+proc keep_layers {nets layers} {
+  set_net_routing -layers $layers [get_nets $nets]
+}
