@@ -109,18 +109,21 @@ $(FLOW_DIR)/eco.odb: $(STAMP_DIR)/eco.sha $(FLOW_DIR)/route.odb
 $(FLOW_DIR)/final.def: $(FLOW_DIR)/eco.odb
 
 # GDS: the DEF streamed with the kit's cells; the fakeram macros have no layout and stay empty
-GDS_DIR := $(FLOW_DIR)/gds
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+define stream_gds
+	@mkdir -p $(1)/gds
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(1)/gds/asap7.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(1)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(1)/final.def \
+	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(1)/gds/$(TOP).gds -rd tech_file=$(1)/gds/asap7.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 || (tail -20 $(1)/gds.log; exit 1)
+	@if grep -q '^\[ERROR\]' $(1)/gds.log; then grep '^\[ERROR\]' $(1)/gds.log; exit 1; fi
+	mv $(1)/gds/$(TOP).gds $(1)/final.gds
+endef
+
 gds: $(FLOW_DIR)/final.gds
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
-	@mkdir -p $(GDS_DIR)
-	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(GDS_DIR)/asap7.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --reference-dir $(FLOW_DIR)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$(FLOW_DIR)/final.def \
-	  -rd in_files="$(CELL_GDS)" -rd seal_file= -rd out_file=$(GDS_DIR)/$(TOP).gds -rd tech_file=$(GDS_DIR)/asap7.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/gds.log 2>&1 || (tail -20 $(FLOW_DIR)/gds.log; exit 1)
-	@if grep -q '^\[ERROR\]' $(FLOW_DIR)/gds.log; then grep '^\[ERROR\]' $(FLOW_DIR)/gds.log; exit 1; fi
-	mv $(GDS_DIR)/$(TOP).gds $@
+	$(call stream_gds,$(FLOW_DIR))
 
 # hand-off views, one session a corner, the slow one last because it also writes the LEF and netlist
 views: $(FLOW_DIR)/views/$(TOP).lef
@@ -129,10 +132,17 @@ $(FLOW_DIR)/views/$(TOP).lef: $(FLOW_DIR)/eco.odb flow/views.tcl
 	VIEW_CORNER=typical CORNER_LIB_FILES="$(call LIBS_AT,TT)" $(PNR_RUN) -log $(FLOW_DIR)/views_typical.log flow/views.tcl
 	VIEW_CORNER=slow CORNER_LIB_FILES="$(SLOW_LIB_FILES)" $(PNR_RUN) -log $(FLOW_DIR)/views_slow.log flow/views.tcl
 
-# sign-off: the whole run, or slack and electrical alone between layouts
-signoff: $(FLOW_DIR)/final.gds
-	signoff run signoff/let_builder.toml --out build/signoff $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -k checks
+# release 1.1, a metal-only change on the routed 1.0 database
+include eco/eco1.mk
+
+# sign-off of both levels and the own checks on each; every step runs, and any failure fails the target
+signoff: $(FLOW_DIR)/final.gds $(ECO1_DIR)/final.gds $(ECO1_DIR)/synth.v
+	@failed=""; \
+	signoff run signoff/let_builder.toml --out build/signoff $(SIGNOFF_FLAGS) || failed="$$failed let_builder"; \
+	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
+	signoff run signoff/let_builder_eco1.toml --out build/signoff-eco1 $(SIGNOFF_FLAGS) || failed="$$failed let_builder_eco1"; \
+	$(MAKE) --no-print-directory -k eco1-checks || failed="$$failed eco1-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: both levels and their checks passed"
 
 signoff-slack: $(FLOW_DIR)/final.def
 	signoff run signoff/let_builder.toml --only slack,electrical --out build/signoff-slack
