@@ -359,9 +359,14 @@ against the specification. None changes a port in any sequence that the specific
        and the stack is cleared, and the group registers, descent count and bound flag are loaded
        again at the next start. The one extra stack write lands above the cleared depth and is
        written again before a pop reads it
-     - ``malformed`` (exact node-test count of every failing pass against the reference model, and
-       the valid passes after it flit by flit); a clean-against-mutant comparison of every output
-       over about 7,000 failing passes found no difference (simulation, not a proof)
+     - Murphi walker model, with the mutant's rule beside the design's on the same inputs and
+       every modelled port compared each cycle: no difference in 6,641,470 states for
+       ``child_order``, ``child_range`` and walk-bound failures, and no stale group, descent count
+       or stack entry read in the next pass. The model has two lanes, trees of up to 7 nodes and
+       a stack of two places. ``stack_full`` was shown equal only with 8 nodes (56,296,074
+       states, 657 s, past the model's time limit), so the full 64-place stack rests on
+       ``malformed`` (exact node-test count of every failing pass against the reference model)
+       and a simulation comparison over about 7,000 failing passes
    * - M-109
      - Mutant: the status acknowledge kept through a core reset. A request still in the core's
        synchronizer when the reset ends is acknowledged without a snapshot.
@@ -441,7 +446,7 @@ bench ``core_reset``, ``fabric_reset``,        pass
 bench ``races``, ``handshake``                 pass
 lane-index check over the 11 bench runs        pass, every read in range, and fails on a forced
                                                index
-Murphi walker, link and status models          pass (1,052,450, 242,586 and 91,772 states), and
+Murphi walker, link and status models          pass (6,641,470, 242,586 and 91,772 states), and
                                                each fails on its broken copies
 mutants                                        29 of 30 caught, 18 of 20 in control (r08)
 early sign-off run on the placed layout        pass

@@ -566,7 +566,8 @@ Protocol models
 
 The walker's squash and replay rule and the credit link are model checked in Murphi
 (``make model``). The walker model follows the pipeline cycle by cycle, with the result
-buffer, the stack and the results in flight, at two lanes and small trees. The link model
+buffer, the stack, the results in flight and the failure checks, at two lanes and small trees,
+and runs the design's rule beside the surviving mutant M-97's on the same inputs. The link model
 holds the sender, the queues and the credit returns at two lanes. They check exactly-once
 delivery, per-peer depth-first order and deadlock. What each model leaves out is stated in
 its own file.

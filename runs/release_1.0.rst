@@ -2,8 +2,9 @@ Release 1.0
 ===========
 
 Release 1.0 of ``let_builder`` is the layout of record r08, built by the flow of commit
-82096d5 and unchanged by the commits that follow it up to the tag ``v1.0``, which change
-documents, checks and the hand-off alone. A rebuild from synthesis after the one change of the
+82096d5 and unchanged by the commits that follow it up to the release commit a2d0fb1, which
+change documents, checks and the hand-off alone. The release is named by that commit; the
+repository holds no tag for it. A rebuild from synthesis after the one change of the
 constraints (a comment, commit f8ce660) gave a ``final.def`` equal to r08's but for its date
 line, and so did the clean clone below.
 
