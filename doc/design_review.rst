@@ -328,6 +328,67 @@ the requirements and the plan.
      - stated once, in the clock tree section
      - none needed
 
+Release 1.1 review
+------------------
+
+Release 1.1 (CONTROL.clear also holds ERRORS at zero, made as a metal-only ECO) was read
+against the requirements by a reader who had only them, the specification and the interface
+manual.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R11-1
+     - ID and the register map are the same in both releases. On a 1.0 block a clearing loop
+       that reads ERRORS until zero never ends.
+     - high
+     - none in the block: release 1.1 must leave the register map as it is. The interface manual
+       says that the release is taken from the chip's version record and that the wait is bounded
+     - ``clear_errors`` fails on the 1.0 RTL
+   * - R11-2
+     - Software can't see when the core has taken the clear. A read up to 47 ns old returns an
+       earlier zero, software drops the clear, and the core never takes it while a long pass
+       walks, so an older flag survives.
+     - medium
+     - the clearing sequence holds passes with CONTROL.hold first and counts only reads issued
+       60 ns or more after each write
+     - ``clear_errors``
+   * - R11-3
+     - A pass that starts while the core's clear bit is one loses its flags. Dropping hold and
+       clear in one write can let a pass start one edge before the clear falls.
+     - medium
+     - ERRORS is defined from the fall of the core's clear bit, and the sequence drops the clear
+       6 ns or more before the hold
+     - ``clear_errors``
+   * - R11-4
+     - Routing the changed nets again may remove wire on M5 to M7 or change M1, and the frozen
+       check named only the base layers.
+     - medium
+     - the sign-off configuration freezes every layer from V4 up. The layer comparison with the
+       1.0 DEF found changes on M1 to M4 and V1 to V3, on M1 only the enclosures of V1 vias
+     - frozen check, ``make eco1-layers``
+   * - R11-5
+     - If the ERRORS flops sat behind a clock gate enabled only by a flag, a D pin forced to zero
+       would not clear them.
+     - low
+     - none needed: their leaf nets come from the core tree with no gate above, stated in the
+       specification
+     - netlist query, sign-off ``rtl`` check of the ECO netlist against the patched RTL
+   * - R11-6
+     - The snapshot row called the 40-cycle read age one handshake loop. The two documents named
+       different edges for retaking the clear after a core reset. Two 1.0 rows (credit above
+       16, CONTROL written during a pass) lacked their 1.1 exceptions.
+     - low
+     - the age bound is given once in section Registers, the edge is the first at which the
+       domain is out of reset (the synchronizer has no reset), and both rows are qualified
+     - ``clear_errors`` (core reset during a clear)
+
 Surviving mutants
 -----------------
 

@@ -127,8 +127,9 @@ offset   register          type  fields
                                  the core only between passes
 0x008    ``STATUS``        RO    0 pass in the walker or pack, 1 tree loaded, 2 loading,
                                  3 core in reset, 26:16 loaded node count
-0x00C    ``ERRORS``        RO    4:0 OR of the error flags of every pass since the core
-                                 reset (release 1.1: or since the clear), 5 credit_overflow
+0x00C    ``ERRORS``        RO    4:0 OR of the error flags recorded since the core reset
+                                 (release 1.1: or since the core's clear bit last fell),
+                                 5 credit_overflow
 0x010    ``PASSES``        RO    passes ended, with or without an error, counted when the
                                  walker commits the end entry
 0x014    ``NODES_TESTED``  RO    node addresses issued to the lanes, squashed ones included
@@ -159,11 +160,27 @@ flags without a core reset. A flag is recorded at the edge that ends the cycle i
 raised: a pass's flags at the edge that commits its end entry, ``credit_overflow`` at the edge
 that drops the credit.
 
-To clear, software writes CONTROL.clear, reads ERRORS and the counters until they read zero,
-and writes CONTROL.clear back to zero. A flag raised while the clear is held is lost.
-The outcomes where the clear meets an error on the same flag are listed in the table below.
-A release 1.0 block leaves ERRORS alone in every one of these cases, and only a core reset
-clears it.
+Software can't see the core's clear bit, and register reads are up to 40 core cycles (47 ns)
+old, so the clear is used with hold, as follows:
+
+1. Write CONTROL with hold set (0x1), and read STATUS until bit 0 (pass in the walker or pack)
+   reads zero, counting only reads issued 60 ns or more after the write.
+2. Write CONTROL with hold and clear set (0x3). With the walker idle the core takes the clear
+   within four core cycles, so every read issued 60 ns or more after this write returns zero
+   in ERRORS and the counters.
+3. Write CONTROL with hold alone (0x1), wait at least 6 ns (three fabric cycles), and then write
+   CONTROL to zero. Hold and clear have separate synchronizers, so a single write of zero could
+   let a pass start one edge before the clear falls, and that pass's flags would be dropped.
+
+Flags recorded after the core's clear bit falls stay set. A flag raised while the bit is one is
+lost, and so are the flags and counts of a pass that starts while it is one. The outcomes where
+the clear meets an error on the same flag are listed in the table below.
+
+ERRORS, the ID register and the rest of the register map read the same in both releases, so
+software can't tell a 1.1 block from a 1.0 block through the bank, and takes the release from
+the chip's own version record. On a 1.0 block the clear leaves ERRORS alone in every one of
+these cases, and only a core reset clears it, so step 2 must give up after a bounded number of
+reads.
 
 Where requests meet
 -------------------
@@ -199,13 +216,14 @@ Where requests meet
    * - credit returned while a flit is chosen
      - the count stays the same
    * - credit above 16 after the cycle's take
-     - dropped, ERRORS.credit_overflow set
+     - dropped, ERRORS.credit_overflow set (in release 1.1 not set while the core's clear bit
+       is one)
    * - credit returned in the first cycle after a core reset
      - counted
    * - result-bus beat during a core reset
      - dropped
    * - CONTROL written during a pass
-     - taken when the pass ends
+     - taken when the pass ends. A value written and overwritten within one pass is never taken
    * - error flag raised in the cycle in which the core takes the clear (release 1.1)
      - recorded at that edge, since the core's clear bit is still zero in that cycle, and set to
        zero at the next edge. The bit is lost unless a status snapshot captures it in that cycle
@@ -218,12 +236,13 @@ Where requests meet
        CONTROL.clear meanwhile, so its flags are dropped
    * - status snapshot taken in the first cycle of the clear (release 1.1)
      - holds ERRORS and the counters from before the clear, because they are set to zero at the
-       end of that cycle. The next snapshot holds zero, so reads return the old values for at
-       most one handshake loop (40 core cycles) after the clear is taken
+       end of that cycle. The next snapshot holds zero, so reads return the old values until
+       the read age bound of section Registers has passed
    * - core reset while CONTROL.clear is set (release 1.1)
      - the reset clears ERRORS, the counters and the core's clear bit. CONTROL keeps its value,
-       and the core takes the clear again at the first edge after it is out of reset, when the
-       walker is idle, so ERRORS stays at zero until software drops the clear
+       and its synchronizer has no reset, so the core takes the clear again at the first edge
+       at which the domain is out of reset (the walker is then idle). ERRORS stays at zero
+       until software drops the clear
    * - fabric reset while CONTROL.clear is set (release 1.1)
      - CONTROL returns to zero, and the core drops its clear bit at the first edge at which the
        walker is idle and the synchronizer shows the zero. Flags recorded after that edge stay set

@@ -337,9 +337,10 @@ The network interface, the sequencer, the tree-build block and the result bus's 
 reset with the core domain. The network interface returns its credits after the reset. The
 core takes the bank's control bits only while the walker is idle (hold is sampled when a pass
 would start), so a pass in progress completes with the values it started with. A core reset
-clears the core's copy of the clear bit. From release 1.1 the clear also holds ERRORS at zero,
-and since CONTROL keeps its value through a core reset, the core takes the clear again at the
-first edge after the reset ends, so ERRORS stays at zero while the clear is set.
+clears the core's copy of the clear bit. From release 1.1 the clear also holds ERRORS at zero.
+CONTROL and the clear's synchronizer keep their values through a core reset, so the core takes
+the clear again at the first edge at which the domain is out of reset, and ERRORS stays at zero
+while the clear is set.
 
 Each domain sees the other's reset through a synchronized flag, which follows the reset's
 start and end within four cycles of its own clock. The register bank answers accesses to
@@ -557,9 +558,12 @@ spare ``BUFx2`` cells beside the clear flop, one for the flops to its north and 
 flop to its south. Fourteen spare cells are used, each gate from the nearest group that has
 it free. No cell is added, moved, removed or resized, the spare flops and clock gates stay
 unused, and the clock tree and the M8 and M9 grid are not touched. The changed nets are
-routed again on M2 to M4 alone, so the change needs new masks for M2 to M4 and V1 to V3 only.
+routed again on M2 to M4 alone, so the change needs new masks for M1 to M4 and V1 to V3 only,
+M1 only for the enclosures of the V1 vias that reach the cell pins.
+The six ERRORS flops are clocked by leaf nets of the core tree with no clock gate above them,
+so their new next state is taken at every edge.
 The sign-off configuration of the ECO holds the start database's placement, base layers, pins,
-outline, ports, clock tree and power grid frozen.
+outline, ports and clock tree frozen, and every layer from V4 up, the power grid included.
 
 Protocol models
 ---------------

@@ -162,7 +162,7 @@ foreach net [lsort -unique $touched] {
 }
 
 # wires of the changed nets go, and the router builds them again on M2 to M4 alone, so that
-# the change needs new masks for M2 to M4 and V1 to V3 only
+# the change needs new masks for M1 to M4 and V1 to V3 only
 keep_layers [lmap net [lsort -unique $touched] { $net getName }] M2-M4
 foreach net [lsort -unique $touched] {
   set wire [$net getWire]

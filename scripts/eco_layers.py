@@ -4,30 +4,33 @@ import sys
 from collections import defaultdict
 
 
-def lef_via_cuts(lef_path):
-    cuts = {}
+# a via draws its cut and an enclosure on the metal below and above, so it counts on all three
+def lef_via_layers(lef_path):
+    layers = {}
     name = None
     for line in open(lef_path):
         words = line.split()
         if len(words) >= 2 and words[0] == "VIA":
             name = words[1]
-        elif name and len(words) >= 2 and words[0] == "LAYER" and re.fullmatch(r"V\d+", words[1].rstrip(";")):
-            cuts[name] = words[1].rstrip(";")
+            layers[name] = []
+        elif name and len(words) >= 2 and words[0] == "LAYER":
+            layers[name].append(words[1].rstrip(";"))
         elif name and words[:1] == ["END"] and words[1:2] == [name]:
             name = None
-    return cuts
+    return {name: found for name, found in layers.items() if found}
 
 
-def read_def(path, cuts):
+def read_def(path, vias):
     text = open(path).read()
     via_section = re.search(r"^VIAS \d+ ;(.*?)^END VIAS", text, re.S | re.M)
-    cuts = dict(cuts)
+    vias = dict(vias)
     if via_section:
         for entry in via_section.group(1).split(";"):
             match = re.search(r"-\s+(\S+)", entry)
-            layer = re.search(r"\b(V\d+)\b", entry)
-            if match and layer:
-                cuts[match.group(1)] = layer.group(1)
+            layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", entry)
+            found = list(layers.groups()) if layers else sorted(set(re.findall(r"RECT (\S+)", entry)))
+            if match and found:
+                vias[match.group(1)] = found
 
     nets = {}
     section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
@@ -64,14 +67,15 @@ def read_def(path, cuts):
                     box = tuple(int(value) for value in tokens[index + 1:close + 1] if value not in "()")
                     shapes.add((layer, "rect", x, y) + box)
                     index = close + 1
-                elif token in cuts:
-                    shapes.add((cuts[token], "via", token, x, y))
+                elif token in vias:
+                    for via_layer in vias[token]:
+                        shapes.add((via_layer, "via", token, x, y))
                     index += 1
                 else:
                     index += 1
             for start, end in zip(points, points[1:]):
                 shapes.add((layer, "wire") + tuple(sorted((start, end))))
-            if len(points) == 1 and not any(shape[1] == "via" for shape in shapes):
+            if len(points) == 1 and not any(token in vias for token in tokens):
                 shapes.add((layer, "point", points[0]))
         nets[name] = (pins, shapes)
     return nets
@@ -80,9 +84,9 @@ def read_def(path, cuts):
 def main():
     if len(sys.argv) != 4:
         sys.exit("usage: eco_layers.py TECH.lef BEFORE.def AFTER.def")
-    cuts = lef_via_cuts(sys.argv[1])
-    before = read_def(sys.argv[2], cuts)
-    after = read_def(sys.argv[3], cuts)
+    vias = lef_via_layers(sys.argv[1])
+    before = read_def(sys.argv[2], vias)
+    after = read_def(sys.argv[3], vias)
 
     layers = defaultdict(lambda: [set(), 0, 0])
     rewired = []

@@ -11,8 +11,8 @@ gds = "build/eco1/final.gds"
 [frozen]
 start = "build/flow/final.def"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline", "ports", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.1 is a metal-only change: spare gates take the new logic, and the clock tree and the M8 and M9 grid stay as released"
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "release 1.1 is a metal-only change on M1 to M4 and V1 to V3 (M1 only by the enclosures of V1 vias at the pins): spare gates take the new logic, and every other layer, the clock tree and the M8 and M9 grid stay as released"
 
 [[goal]]
 figure = "cells_added"
