@@ -9,7 +9,7 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(SC_LEF) { read_lef $lef }
 foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
 foreach lib [concat $::env(CORNER_LIB_FILES) $::env(MACRO_LIBS)] { read_liberty $lib }
-read_db $flow_dir/eco.odb
+read_db [expr {[info exists ::env(VIEW_DB)] ? $::env(VIEW_DB) : "$flow_dir/eco.odb"}]
 
 # constraints of a mode as the chip reads them, with the budgets resolved on the built tree
 # and the corner's parasitics, which the session of that corner has written before

@@ -1,5 +1,17 @@
-# hand-off package of the routed block, built from the layout in FLOW_DIR without running a stage
+# hand-off package of a routed level, built from its layout without running a stage;
+# make handoff HANDOFF_LEVEL=let_builder_eco1 packages release 1.1
+HANDOFF_LEVEL ?= let_builder
+ifeq ($(HANDOFF_LEVEL),let_builder)
 HANDOFF_DIR := build/handoff
+HANDOFF_FLOW := $(FLOW_DIR)
+HANDOFF_DB := $(FLOW_DIR)/eco.odb
+else ifeq ($(HANDOFF_LEVEL),$(ECO1))
+HANDOFF_DIR := build/handoff-eco1
+HANDOFF_FLOW := $(ECO1_DIR)
+HANDOFF_DB := $(ECO1_DIR)/eco1.odb
+else
+$(error unknown HANDOFF_LEVEL $(HANDOFF_LEVEL))
+endif
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_VIEWS := $(HANDOFF_DIR)/views
 HANDOFF_CHECKS := $(HANDOFF_DIR)/checks
@@ -20,7 +32,7 @@ LIBERTY_PESSIMISM_PS ?= 25.0
 # the whole package; the checks run on it, and their verdicts go into the manifest
 handoff:
 	@start=$$(date +%s); rm -rf $(HANDOFF_DIR); mkdir -p $(HANDOFF_WORK) $(HANDOFF_VIEWS) $(HANDOFF_CHECKS); \
-	for step in handoff-layout handoff-views handoff-timing handoff-rules handoff-flow; do \
+	for step in handoff-layout handoff-views handoff-timing handoff-rules handoff-flow $(if $(filter $(ECO1),$(HANDOFF_LEVEL)),handoff-changes); do \
 	  $(MAKE) --no-print-directory $$step || { echo "handoff: $$step FAILED"; exit 1; }; \
 	done; \
 	failed=""; \
@@ -47,11 +59,11 @@ endef
 export handoff_db_write handoff_db_read
 
 handoff-layout:
-	@for file in final.def final.v final.gds eco.odb; do \
-	  test -r $(FLOW_DIR)/$$file || { echo "FAIL: cannot read $(FLOW_DIR)/$$file"; exit 1; }; \
+	@for file in $(HANDOFF_FLOW)/final.def $(HANDOFF_FLOW)/final.v $(HANDOFF_FLOW)/final.gds $(HANDOFF_DB); do \
+	  test -r $$file || { echo "FAIL: cannot read $$file"; exit 1; }; \
 	done
 	@mkdir -p $(HANDOFF_DIR)/layout $(HANDOFF_WORK)
-	cp $(FLOW_DIR)/final.def $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/layout/
+	cp $(HANDOFF_FLOW)/final.def $(HANDOFF_FLOW)/final.gds $(HANDOFF_DIR)/layout/
 	@printf '%s\n' "$$handoff_db_write" > $(HANDOFF_WORK)/db_write.tcl
 	@printf '%s\n' "$$handoff_db_read" > $(HANDOFF_WORK)/db_read.tcl
 	HANDOFF_DEF=$(HANDOFF_DIR)/layout/final.def HANDOFF_DB=$(HANDOFF_DIR)/layout/final.odb \
@@ -65,7 +77,7 @@ handoff-layout:
 
 # timing models at SS, TT and FF, one session a corner, the slow one first for the abstract;
 # then the constraints of each mode on the slow corner's parasitics
-VIEW_RUN = VIEW_DIR=$(HANDOFF_WORK)/views $(HANDOFF_TIME) $(PNR_RUN)
+VIEW_RUN = VIEW_DIR=$(HANDOFF_WORK)/views VIEW_DB=$(HANDOFF_DB) $(HANDOFF_TIME) $(PNR_RUN)
 handoff-views:
 	@mkdir -p $(HANDOFF_WORK)/views $(HANDOFF_VIEWS)
 	@for corner in slow typical fast; do \
@@ -83,7 +95,7 @@ handoff-views:
 	  mv $(HANDOFF_WORK)/views/$(TOP)_$$corner.lib $(HANDOFF_WORK)/views/$(TOP)_$$corner.spef $(HANDOFF_VIEWS)/ || exit 1; \
 	done
 	@mv $(HANDOFF_WORK)/views/$(TOP).v $(HANDOFF_WORK)/views/$(TOP)_func.sdc $(HANDOFF_WORK)/views/$(TOP)_shift.sdc $(HANDOFF_VIEWS)/
-	@cmp -s $(HANDOFF_VIEWS)/$(TOP).v $(FLOW_DIR)/final.v || { echo "FAIL: the netlist of eco.odb differs from final.v, so the database and the DEF are of different layouts"; exit 1; }
+	@cmp -s $(HANDOFF_VIEWS)/$(TOP).v $(HANDOFF_FLOW)/final.v || { echo "FAIL: the netlist of $(HANDOFF_DB) differs from final.v, so the database and the DEF are of different layouts"; exit 1; }
 	python3 scripts/abstract_lef.py --tech $(TECH_LEF) --def $(HANDOFF_DIR)/layout/final.def \
 	  $(HANDOFF_WORK)/views/$(TOP).lef $(HANDOFF_VIEWS)/$(TOP).lef
 
@@ -118,7 +130,7 @@ handoff-rules:
 # threads, as every session of the package.
 # The makefiles are those that make has read, so an include added later comes along.
 FLOW_LIBRARY = $(sort $(MAKEFILE_LIST) design.json README.rst $(wildcard flow/*.tcl) $(wildcard constraints/*) \
-  $(wildcard tools/*) $(wildcard rtl/*) $(wildcard sim/*))
+  $(wildcard tools/*) $(wildcard rtl/*) $(wildcard sim/*) $(wildcard eco/*) scripts/eco_layers.py)
 FLOW_TEST = $(HANDOFF_WORK)/flow_test
 handoff-flow:
 	@mkdir -p $(HANDOFF_DIR)/flow $(HANDOFF_DIR)/doc
@@ -137,6 +149,13 @@ handoff-flow:
 	grep -q "^floorplan: die um *$$die$$" $(FLOW_TEST)/synth_floorplan.log || { echo "FAIL: the copied flow's floorplan is not the die of the routed DEF ($$die um)"; exit 1; }; \
 	echo "flow: $(words $(FLOW_LIBRARY)) files; from a copy, the dry run of make place reaches placement, and synthesis and floorplan give the die of $$die um"
 	@rm -rf $(FLOW_TEST)/library $(FLOW_TEST)/run
+
+# what the change touched against the released layout: nets, layers and so masks
+.PHONY: handoff-changes
+handoff-changes:
+	@mkdir -p $(HANDOFF_DIR)/changes
+	python3 scripts/eco_layers.py $(TECH_LEF) $(FLOW_DIR)/final.def $(HANDOFF_DIR)/layout/final.def > $(HANDOFF_DIR)/changes/layers.txt
+	@grep -E '^(nets|layers)' $(HANDOFF_DIR)/changes/layers.txt
 
 # abstract: pins, supply straps and reserved tracks against the manuals and the rule check
 check-lef:
@@ -181,7 +200,7 @@ check-liberty-bad:
 
 # sha256, commit, tool versions, and which tool wrote and reads each file
 handoff-manifest:
-	python3 scripts/manifest.py $(HANDOFF_DIR) \
+	python3 scripts/manifest.py $(HANDOFF_DIR) --level $(HANDOFF_LEVEL) \
 	  --tool "layout=$$($(PNR) --version 2>&1 | head -1)" \
 	  --tool "synthesis=$$($(SYNTH) --version 2>&1 | head -1)" \
 	  --tool "simulator=$$($(SIMULATOR) --version 2>&1 | head -1)" \

@@ -27,6 +27,7 @@ ROLES = [
     ("checks/liberty_check_*.txt", "{sta} (scripts/compare_liberty.tcl)", "people"),
     ("doc/*.rst", "the project (copy)", "people"),
     ("flow/*", "the project (copy)", "make, {layout}, {synthesis}, {simulator}, {equivalence}, {openroad}, {klayout}"),
+    ("changes/layers.txt", "{python} (scripts/eco_layers.py, against the release 1.0 DEF)", "people, the chip's mask order"),
     ("work/*.log", "the tool of each session", "people"),
     ("work/*", "make and the sessions of the package", "the package's own steps"),
 ]
@@ -74,6 +75,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("package")
     parser.add_argument("--tool", action="append", default=[], help="role=version line")
+    parser.add_argument("--level", default="let_builder")
     args = parser.parse_args()
     tools = dict(item.split("=", 1) for item in args.tool)
     for role, version in tools.items():
@@ -101,7 +103,7 @@ def main():
         sys.exit(f"FAIL: no empty fakeram cell in {gds}, so the macros' state is unknown")
 
     out = ["# generated-by: scripts/manifest.py", ""]
-    out.append(f"package: {args.package}, {len(files)} files")
+    out.append(f"package: {args.package}, level {args.level}, {len(files)} files")
     out.append(f"commit: {commit}")
     out.append("tree: clean" if not changes else f"tree: not clean, {len(changes)} changed or new paths")
     out.extend(f"  {line}" for line in changes)
@@ -112,6 +114,18 @@ def main():
     out.append(f"GDS: top cell {top}. The fakeram macros are black boxes, because the kit has no layout for")
     out.append(f"them. The cells {', '.join(macros)} hold no shape, and DRC and LVS take them as their LEF pins.")
     out.append("")
+    changes_path = os.path.join(args.package, "changes/layers.txt")
+    if os.path.exists(changes_path):
+        lines = open(changes_path).read().split("\n")
+        layers = next((line for line in lines if line.startswith("layers with changed shapes:")), None)
+        if layers is None:
+            sys.exit(f"FAIL: {changes_path} names no changed layers")
+        out.append("changed from release 1.0 (changes/layers.txt):")
+        out.extend(f"  {line.strip()}" for line in lines
+                   if line.startswith(("nets with", "layers with")) or re.match(r"^  [MV]\d+: ", line))
+        out.append("")
+    elif args.level != "let_builder":
+        sys.exit(f"FAIL: level {args.level} has no changes/layers.txt")
     out.append("checks:")
     for name, pattern in VERDICTS:
         path = os.path.join(args.package, name)
