@@ -265,6 +265,43 @@ The spares are under ``dont_touch``, and an ECO releases the ones it uses. Unuse
 stand outside the scan chains. An ECO that uses a spare flop must stitch it into a chain, and a
 spare clock gate it uses must take ``scan_en`` on its ``SE`` pin.
 
+Release 1.1
+-----------
+
+Release 1.1 (level ``let_builder_eco1``) changes one register behaviour and nothing at the
+ports. CONTROL.clear now holds ERRORS at zero as well as the four counters, taken by the core
+only between passes. The register map, the ID value and the status handshake are as in release
+1.0, so software takes the release from the chip's version record, and uses the clearing
+sequence of the *let_builder interface* (section Clearing).
+
+The change was made as a metal-only ECO on the routed 1.0 database. Fourteen spare cells were
+connected (``NAND2x1`` and ``INVx2`` of groups 014, 057, 066, 072, 073 and 078, and ``BUFx2``
+of groups 048 and 057), and the 28 nets whose connections changed were routed again on M2 to
+M4. No cell was added, moved, removed or resized, and no other net's wiring changed. These
+spares remain:
+
+==========================  ================================================================
+kind                        left
+==========================  ================================================================
+``INVx2``                   101
+``BUFx2``                   105
+``NAND2x1``                 101
+``NOR2x1``                  107
+``SDFHx1``                  27
+``ICGx1``                   27
+==========================  ================================================================
+
+The layers and masks that change are M1 (only the enclosures of V1 vias at cell pins), V1, M2,
+V2, M3, V3 and M4. Every layer from V4 up, the M8 and M9 grid included, the placement, the pins,
+the outline and the clock tree are those of release 1.0. The package lists the changed nets and
+shapes in ``changes/layers.txt``.
+
+The chip must take again the GDS, the routed DEF and database, the netlist and the SPEF of every
+corner. The abstract LEF is unchanged. The timing models changed by at most 0.55 ps in any table
+value, the core insertion delays by at most 0.1 ps, and the SDC only in the name of the register
+that serves as the reference pin of the port budgets, so the chip's timing closed on 1.0 stands,
+and the new models should still be loaded with the rest.
+
 Views and their limits
 ----------------------
 
