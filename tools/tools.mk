@@ -44,5 +44,8 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
 
+# the equivalence tool's verdict line
+EQUIV_VERDICT := 'Verdict: '
+
 # lines of the synthesis log worth showing after each run: a relaxed clock and the self-check
 SYNTH_LOG_NOTES := 'FLOW-040|PROOF-001'
