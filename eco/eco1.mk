@@ -53,9 +53,33 @@ $(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.def
 # the project's own checks on the changed layout, the four-state run on the patched rtl
 .PHONY: eco1-checks eco1-layers
 eco1-checks: $(ECO1_DIR)/final.def $(ECO1_SRC)/applied
-	$(MAKE) --no-print-directory -k checks CHECK_DEF=$(ECO1_DIR)/final.def CHECKS_DIR=$(ECO1_DIR)/checks RTL_FILES="$(ECO1_RTL_FILES)"
+	@failed=""; \
+	$(MAKE) --no-print-directory -k checks CHECK_DEF=$(ECO1_DIR)/final.def CHECKS_DIR=$(ECO1_DIR)/checks RTL_FILES="$(ECO1_RTL_FILES)" || failed="$$failed checks"; \
+	$(MAKE) --no-print-directory eco1-equiv > $(ECO1_DIR)/equiv.log 2>&1 || failed="$$failed eco1-equiv"; \
+	grep -E $(EQUIV_VERDICT) $(ECO1_DIR)/equiv.log || echo "eco1-equiv: no verdict, see $(ECO1_DIR)/equiv.log"; \
+	if [ -n "$$failed" ]; then echo "eco1-checks: failed:$$failed"; exit 1; fi
 
 # nets and layers that the change touched, against the released layout
 eco1-layers: $(ECO1_DIR)/final.def
 	python3 scripts/eco_layers.py $(TECH_LEF) $(FLOW_DIR)/final.def $(ECO1_DIR)/final.def > $(ECO1_DIR)/layers.txt
 	sed -n '/^nets: /p;/^nets with/p;/^layers/,$$p' $(ECO1_DIR)/layers.txt
+
+# equivalence of the changed layout's netlist with the patched rtl, scan outputs taken off both sides
+ECO1_EQUIV_DIR = $(realpath build)/eco1/equiv
+.PHONY: eco1-equiv
+eco1-equiv: $(ECO1_DIR)/final.def $(ECO1_DIR)/synth.v
+	rm -rf $(ECO1_EQUIV_DIR) && mkdir -p $(ECO1_EQUIV_DIR)/in
+	$(EQUIV_REF) $(ECO1_EQUIV_DIR)/in/ref.v $(foreach lib,$(SLOW_LIB_FILES) $(MACRO_LIBS),--lib $(lib)) $(ECO1_RTL_FILES)
+	sed -e 's/^\(\s*\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' -e '/^module $(TOP)/,/);/{/^\s*scan_out,\s*$$/d;s/,\s*scan_out\s*);/);/}' \
+	  $(ECO1_DIR)/final.v > $(ECO1_EQUIV_DIR)/in/net.v
+	cp -r $(ECO1_DIR)/stages $(ECO1_EQUIV_DIR)/in/stages
+	printf '%s\n' "$$equiv_job" > $(ECO1_EQUIV_DIR)/job.yaml
+	cd $(ECO1_EQUIV_DIR) && $(EQUIV_RUN) job.yaml
+
+# the changed netlist against the unpatched rtl must fail
+.PHONY: eco1-equiv-bad
+eco1-equiv-bad: $(ECO1_DIR)/final.def $(ECO1_DIR)/synth.v
+	@if $(MAKE) --no-print-directory eco1-equiv ECO1_RTL_FILES="$(RTL_FILES)" ECO1_EQUIV_DIR=$(realpath build)/eco1/equiv_bad > $(ECO1_DIR)/equiv_bad.log 2>&1; then \
+	  echo "the changed netlist passed against the 1.0 rtl"; exit 1; fi
+	@grep -E $(EQUIV_VERDICT) $(ECO1_DIR)/equiv_bad.log
+	@echo "the changed netlist failed against the 1.0 rtl, as it must"
