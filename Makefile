@@ -198,14 +198,18 @@ include tb/index.mk
 include scripts/handoff.mk
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := model-test bench-signoff place check-floorplan check-floorplan-bad equiv early
-.PHONY: ci model-test bench-signoff $(addprefix ci-,$(CI_STEPS))
+CI_STEPS := model-test bench-signoff eco1-bench place check-floorplan check-floorplan-bad equiv early
+.PHONY: ci model-test bench-signoff eco1-bench $(addprefix ci-,$(CI_STEPS))
 
 model-test:
 	python3 model/test_model.py
 
 bench-signoff:
 	signoff run signoff/let_builder.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
+
+# the release 1.1 bench on the patched rtl
+eco1-bench: eco1-sources
+	signoff run signoff/let_builder_eco1.toml --only lock,design,bench --out build/signoff-eco1-bench
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -226,7 +226,8 @@ Where requests meet
      - taken when the pass ends. A value written and overwritten within one pass is never taken
    * - error flag raised in the cycle in which the core takes the clear (release 1.1)
      - recorded at that edge, since the core's clear bit is still zero in that cycle, and set to
-       zero at the next edge. The bit is lost unless a status snapshot captures it in that cycle
+       zero at the next edge. The bit is lost unless a status snapshot captures it in the clear's
+       first cycle, the one cycle in which ERRORS holds it
    * - error flag raised while the core's clear bit is one (release 1.1)
      - dropped. ERRORS stays zero, and the flag is not recorded when the clear ends
    * - CONTROL.clear set during a pass (release 1.1)

@@ -287,3 +287,63 @@ def walk_beats(tree_beats, pass_beats):
         if last or len(boxes) == LANES:
             break
     return walk(records, payloads, boxes)
+
+
+# status registers under CONTROL.clear
+
+RELEASES = ("1.0", "1.1")
+CREDIT_OVERFLOW = 1 << 5
+COUNTERS = ("passes", "nodes_tested", "flits_sent", "issue_stalls")
+MASK32 = (1 << 32) - 1
+
+
+class Status:
+    """ERRORS and the four counters of the core, one core clock edge at a time.
+
+    edge() takes the inputs as they stand in the cycle that the edge ends. control_clear is
+    CONTROL.clear at the input of the two-flop synchronizer, which takes no reset. reset is the
+    core reset as the status logic sees it.
+    """
+
+    def __init__(self, release="1.1"):
+        if release not in RELEASES:
+            raise ValueError(f"release {release!r} is not one of {', '.join(RELEASES)}")
+        self.release = release
+        self.sync = [0, 0]
+        self.clear = 0
+        self.errors = 0
+        self.counters = dict.fromkeys(COUNTERS, 0)
+        self.delayed = (False, False, False)
+
+    def registers(self):
+        """ERRORS and the counters as a status snapshot taken in the current cycle holds them."""
+        return {"errors": self.errors, **self.counters}
+
+    def edge(self, control_clear=0, walker_idle=True, pass_end=False, pass_flags=0, credit_overflow=False,
+             tested=False, stalled=False, flit_sent=False, reset=False):
+        seen = self.sync[1]
+        self.sync = [control_clear & 1, self.sync[0]]
+        if reset:
+            self.clear = 0
+            self.errors = 0
+            self.counters = dict.fromkeys(COUNTERS, 0)
+            self.delayed = (False, False, False)
+            return
+
+        # pass ends, tests and stalls are registered before they count, flits are not
+        pass_end_q, tested_q, stalled_q = self.delayed
+        self.delayed = (pass_end, tested, stalled)
+        if self.clear:
+            self.counters = dict.fromkeys(COUNTERS, 0)
+        else:
+            for name, event in zip(COUNTERS, (pass_end_q, tested_q, flit_sent, stalled_q)):
+                self.counters[name] = (self.counters[name] + int(event)) & MASK32
+
+        flags = (pass_flags & 0x1F if pass_end else 0) | (CREDIT_OVERFLOW if credit_overflow else 0)
+        if self.clear and self.release != "1.0":
+            self.errors = 0
+        else:
+            self.errors |= flags
+
+        if walker_idle:
+            self.clear = seen

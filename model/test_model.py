@@ -251,6 +251,189 @@ def test_doubt_is_reported():
     assert result.doubts
 
 
+# status registers under CONTROL.clear
+
+def take_clear(status, value=1):
+    """CONTROL.clear written, and the three idle edges after which the core's bit holds it."""
+    for _ in range(3):
+        status.edge(control_clear=value)
+    assert status.clear == value
+
+
+def status_with_errors(release, flags=lm.CHILD_ORDER):
+    status = lm.Status(release)
+    status.edge(pass_end=True, pass_flags=flags)
+    status.edge(credit_overflow=True)
+    status.edge()
+    assert status.errors == flags | lm.CREDIT_OVERFLOW
+    assert status.counters["passes"] == 1
+    return status
+
+
+def test_status_records_flags_at_once_and_counts_a_cycle_later():
+    status = lm.Status()
+    status.edge(pass_end=True, pass_flags=lm.NO_TREE, tested=True, flit_sent=True)
+    assert status.errors == lm.NO_TREE
+    assert status.counters == {"passes": 0, "nodes_tested": 0, "flits_sent": 1, "issue_stalls": 0}
+    status.edge(stalled=True)
+    assert status.counters == {"passes": 1, "nodes_tested": 1, "flits_sent": 1, "issue_stalls": 0}
+    status.edge()
+    assert status.counters["issue_stalls"] == 1
+    # flags only count with the end entry
+    status.edge(pass_flags=lm.WALK_BOUND)
+    assert status.errors == lm.NO_TREE
+
+
+def test_status_clear_passes_two_flops_and_waits_for_the_walker():
+    status = lm.Status()
+    status.edge(control_clear=1)
+    status.edge(control_clear=1)
+    assert status.clear == 0
+    status.edge(control_clear=1, walker_idle=False)
+    assert status.clear == 0
+    status.edge(control_clear=1)
+    assert status.clear == 1
+
+
+def test_status_flag_in_the_cycle_the_clear_is_taken():
+    status = lm.Status("1.1")
+    status.edge(control_clear=1)
+    status.edge(control_clear=1)
+    status.edge(control_clear=1, credit_overflow=True)
+    assert status.clear == 1
+    assert status.registers()["errors"] == lm.CREDIT_OVERFLOW
+    status.edge(control_clear=1)
+    assert status.errors == 0
+    take_clear(status, 0)
+    assert status.errors == 0
+
+
+def test_status_flag_under_clear_is_dropped():
+    status = lm.Status("1.1")
+    take_clear(status)
+    status.edge(control_clear=1, pass_end=True, pass_flags=lm.STACK_FULL, credit_overflow=True)
+    assert status.errors == 0
+    # raised in the cycle whose edge drops the bit: still dropped
+    status.edge(control_clear=0)
+    status.edge(control_clear=0)
+    status.edge(control_clear=0, credit_overflow=True)
+    assert status.clear == 0 and status.errors == 0
+    status.edge(credit_overflow=True)
+    assert status.errors == lm.CREDIT_OVERFLOW
+
+
+def test_status_clear_set_during_a_pass():
+    status = status_with_errors("1.1")
+    for _ in range(6):
+        status.edge(control_clear=1, walker_idle=False)
+    assert status.clear == 0
+    status.edge(control_clear=1, walker_idle=False, pass_end=True, pass_flags=lm.STACK_FULL)
+    seen = []
+    for _ in range(3):
+        seen.append(status.registers()["errors"])
+        status.edge(control_clear=1)
+    # set in the cycle after the end entry and the next, then cleared with the rest
+    assert seen == [lm.STACK_FULL | lm.CHILD_ORDER | lm.CREDIT_OVERFLOW] * 2 + [0]
+    assert status.registers() == {"errors": 0, "passes": 0, "nodes_tested": 0, "flits_sent": 0, "issue_stalls": 0}
+
+
+def test_status_pass_started_under_clear_keeps_the_bit():
+    status = lm.Status("1.1")
+    take_clear(status)
+    status.edge(control_clear=1)
+    for _ in range(6):
+        status.edge(control_clear=0, walker_idle=False, tested=True)
+    assert status.clear == 1
+    status.edge(control_clear=0, walker_idle=False, pass_end=True, pass_flags=lm.CHILD_ORDER)
+    status.edge(control_clear=0)
+    assert status.clear == 0
+    status.edge()
+    assert status.registers() == {"errors": 0, "passes": 0, "nodes_tested": 0, "flits_sent": 0, "issue_stalls": 0}
+    status.edge(pass_end=True, pass_flags=lm.CHILD_ORDER)
+    assert status.errors == lm.CHILD_ORDER
+
+
+def test_status_clear_overwritten_within_a_pass_is_never_taken():
+    for release in lm.RELEASES:
+        status = status_with_errors(release)
+        kept = status.registers()
+        for value in (1,) * 8 + (0,) * 8:
+            status.edge(control_clear=value, walker_idle=False)
+        for _ in range(3):
+            status.edge()
+        assert status.clear == 0
+        assert status.registers() == kept
+
+
+def test_status_snapshot_in_the_first_cycle_of_the_clear():
+    status = status_with_errors("1.1")
+    before = status.registers()
+    status.edge(control_clear=1)
+    status.edge(control_clear=1)
+    status.edge(control_clear=1)
+    assert status.clear == 1
+    assert status.registers() == before
+    status.edge(control_clear=1)
+    assert set(status.registers().values()) == {0}
+
+
+def test_status_core_reset_with_clear_set():
+    status = status_with_errors("1.1")
+    status.edge(control_clear=1)
+    for _ in range(16):
+        status.edge(control_clear=1, reset=True)
+    assert status.clear == 0 and status.errors == 0
+    # the synchronizer kept CONTROL.clear, so the first edge out of reset takes it
+    status.edge(control_clear=1)
+    assert status.clear == 1
+    status.edge(control_clear=1, pass_end=True, pass_flags=lm.NO_TREE, credit_overflow=True)
+    status.edge(control_clear=1)
+    assert status.errors == 0
+    take_clear(status, 0)
+    status.edge(pass_end=True, pass_flags=lm.NO_TREE)
+    assert status.errors == lm.NO_TREE
+
+
+def test_status_fabric_reset_with_clear_set():
+    for busy in (0, 4):
+        status = lm.Status("1.1")
+        take_clear(status)
+        # CONTROL returns to zero with the fabric reset
+        status.edge(control_clear=0)
+        status.edge(control_clear=0)
+        for _ in range(busy):
+            status.edge(control_clear=0, walker_idle=False, credit_overflow=True)
+            assert status.clear == 1
+        status.edge(control_clear=0, credit_overflow=True)
+        assert status.clear == 0 and status.errors == 0
+        status.edge(credit_overflow=True)
+        assert status.errors == lm.CREDIT_OVERFLOW
+
+
+def test_status_release_10_keeps_errors_through_the_clear():
+    status = status_with_errors("1.0")
+    kept = status.errors
+    take_clear(status)
+    status.edge(control_clear=1)
+    assert status.errors == kept
+    assert set(status.counters.values()) == {0}
+    status.edge(control_clear=1, pass_end=True, pass_flags=lm.WALK_BOUND)
+    assert status.errors == kept | lm.WALK_BOUND
+    assert status.counters["passes"] == 0
+    for _ in range(4):
+        status.edge(control_clear=0, reset=True)
+    assert status.errors == 0
+
+
+def test_status_release_names():
+    for release in ("1.2", 1.1, ""):
+        try:
+            lm.Status(release)
+        except ValueError:
+            continue
+        raise AssertionError(f"release {release!r} accepted")
+
+
 # case files
 
 def test_case_files_match_the_generator():
