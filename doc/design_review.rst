@@ -389,6 +389,15 @@ manual.
        domain is out of reset (the synchronizer has no reset), and both rows are qualified
      - ``clear_errors`` (core reset during a clear)
 
+The bench checks these rows from the ports alone, and some only loosely. The cycle in which a
+snapshot is captured can't be seen, so the snapshot row is checked by reads that switch once
+from the old value to zero within the read age. Whether a flag raised at the take is read back
+is left to chance. No flag can be raised from the ports in the first cycles after a core reset,
+so a core that took the clear a few cycles late after a reset would pass. In simulation hold
+and clear always resolve at the same edge, so the hazard of R11-3 is not produced, and a single
+write of zero would pass too. In simulation every drop of the clear switched at the second edge
+after the write, so a core one edge slower would also pass.
+
 Surviving mutants
 -----------------
 

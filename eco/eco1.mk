@@ -66,20 +66,22 @@ eco1-layers: $(ECO1_DIR)/final.def
 
 # equivalence of the changed layout's netlist with the patched rtl, scan outputs taken off both sides
 ECO1_EQUIV_DIR = $(realpath build)/eco1/equiv
+ECO1_EQUIV_RTL = $(ECO1_RTL_FILES)
 .PHONY: eco1-equiv
 eco1-equiv: $(ECO1_DIR)/final.def $(ECO1_DIR)/synth.v
 	rm -rf $(ECO1_EQUIV_DIR) && mkdir -p $(ECO1_EQUIV_DIR)/in
-	$(EQUIV_REF) $(ECO1_EQUIV_DIR)/in/ref.v $(foreach lib,$(SLOW_LIB_FILES) $(MACRO_LIBS),--lib $(lib)) $(ECO1_RTL_FILES)
+	$(EQUIV_REF) $(ECO1_EQUIV_DIR)/in/ref.v $(foreach lib,$(SLOW_LIB_FILES) $(MACRO_LIBS),--lib $(lib)) $(ECO1_EQUIV_RTL)
 	sed -e 's/^\(\s*\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' -e '/^module $(TOP)/,/);/{/^\s*scan_out,\s*$$/d;s/,\s*scan_out\s*);/);/}' \
 	  $(ECO1_DIR)/final.v > $(ECO1_EQUIV_DIR)/in/net.v
 	cp -r $(ECO1_DIR)/stages $(ECO1_EQUIV_DIR)/in/stages
 	printf '%s\n' "$$equiv_job" > $(ECO1_EQUIV_DIR)/job.yaml
 	cd $(ECO1_EQUIV_DIR) && $(EQUIV_RUN) job.yaml
 
-# the changed netlist against the unpatched rtl must fail
+# the changed netlist against the unpatched rtl must fail; only the reference changes, so the
+# synthesis of the patched rtl stays as it is
 .PHONY: eco1-equiv-bad
 eco1-equiv-bad: $(ECO1_DIR)/final.def $(ECO1_DIR)/synth.v
-	@if $(MAKE) --no-print-directory eco1-equiv ECO1_RTL_FILES="$(RTL_FILES)" ECO1_EQUIV_DIR=$(realpath build)/eco1/equiv_bad > $(ECO1_DIR)/equiv_bad.log 2>&1; then \
+	@if $(MAKE) --no-print-directory eco1-equiv ECO1_EQUIV_RTL="$(RTL_FILES)" ECO1_EQUIV_DIR=$(realpath build)/eco1/equiv_bad > $(ECO1_DIR)/equiv_bad.log 2>&1; then \
 	  echo "the changed netlist passed against the 1.0 rtl"; exit 1; fi
 	@grep -E $(EQUIV_VERDICT) $(ECO1_DIR)/equiv_bad.log
 	@echo "the changed netlist failed against the 1.0 rtl, as it must"
