@@ -20,3 +20,24 @@ let_builder,setup_slack_ns,0.073473
 let_builder,synth_cells,31367
 let_builder,timed_endpoints,39110
 let_builder,wire_length_um,443828
+let_builder_eco1,bench_descent_cycles,7
+let_builder_eco1,bench_sibling_stall_cycles,0
+let_builder_eco1,bench_stream_gap_cycles,1
+let_builder_eco1,bench_workload_cycles,3618
+let_builder_eco1,bench_workload_end_ns,4292
+let_builder_eco1,bench_workload_flits_sent,1862
+let_builder_eco1,bench_workload_nodes_tested,816
+let_builder_eco1,bench_workload_start_ns,36
+let_builder_eco1,cell_area_um2,6135.32
+let_builder_eco1,core_area_um2,40519.9
+let_builder_eco1,die_area_um2,41509.5
+let_builder_eco1,excepted_endpoints,324
+let_builder_eco1,exceptions,6
+let_builder_eco1,hold_slack_ns,0.007575
+let_builder_eco1,max_delays_ns,1.176
+let_builder_eco1,period_ns,1.176
+let_builder_eco1,power_mw,64.8955
+let_builder_eco1,setup_slack_ns,0.073458
+let_builder_eco1,synth_cells,31313
+let_builder_eco1,timed_endpoints,39110
+let_builder_eco1,wire_length_um,444073
