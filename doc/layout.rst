@@ -292,6 +292,43 @@ flow's estimate). The shift session started at -46.3 ps of hold, repaired it and
 nets. The pins session moved three clock buffers in one round and rerouted 17 nets, and found
 no clock wire off a cell in its second round. The router had no violation left.
 
+Release 1.1 change
+------------------
+
+``flow/eco1.tcl`` (``make eco1``) makes release 1.1 on the routed 1.0 database
+``build/flow/eco.odb`` and writes ``build/eco1``. It reads the 1.0 parasitics, finds the clear
+flop and the six ERRORS flops by name, and reports the slack through the clear flop's output and
+each ERRORS flop's D pin. It then takes, for each ERRORS flop, the ``NAND2x1`` and ``INVx2`` of
+the nearest spare group that has both free, moves their inputs off the group's tie net, and
+connects the flop's old next state and the inverted clear to the NAND gate, the NAND gate to the
+inverter and the inverter to the D pin. The inverted clear comes from the clear flop's ``QN``
+through the nearest free ``BUFx2`` on each side of the flop, one for the five flops to its north
+and one for the flop 73 um to its south. A check then requires one driver and at least one load
+on every changed net. The wires of the changed nets are removed, the nets are held to M2 to M4,
+and the router routes them in incremental global and detailed routing. No cell is placed,
+legalized or filled, and the design is saved before extraction.
+
+The first version drove the six NAND gates from ``QN`` directly. Sign-off's slew check then
+found ten pins over the 320 ps limit at SS (369 ps at ``spare_014_nand2x1/B``), the clear net
+being long and ``SDFHx1`` weak. The two buffers mended it, and 14 spare cells are used. Slack
+through the changed paths, from the flow's extraction before and after the change (ps):
+
+==========================  =======================  =======================
+path through                setup SS, 1.0 / 1.1      hold FF, 1.0 / 1.1
+==========================  =======================  =======================
+clear flop ``QN``           +559.0 / +521.2          +27.2 / +38.1
+``errors[0]`` D             +618.7 / +573.0          +60.1 / +77.1
+``errors[1]`` D             +633.3 / +575.8          +55.1 / +77.0
+``errors[2]`` D             +618.2 / +551.0          +52.0 / +77.7
+``errors[3]`` D             +618.3 / +536.1          +50.4 / +83.5
+``errors[4]`` D             +631.8 / +562.7          +56.1 / +83.2
+``errors[5]`` D             +423.5 / +369.9          +71.9 / +79.2
+==========================  =======================  =======================
+
+The worst slack of the design stays +65.4 ps setup and +7.9 ps hold by the flow's estimate, as
+in 1.0. ``make eco1-layers`` compares the two DEFs: only the 28 changed nets have new wiring, on
+M1 (the enclosures of V1 vias at pins), V1, M2, V2, M3, V3 and M4. The stage takes about 8 s.
+
 GDS and views
 -------------
 

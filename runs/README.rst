@@ -118,7 +118,18 @@ says otherwise. A record of each run that decided something is in this folder.
      - 2 edges over the 25% reserve by one track, none over capacity
      - 0
      - 40,520
-
+   * - e1
+     - ebaa1a1, release 1.1 ECO on r08's database
+     - whole sign-off of let_builder_eco1, PASS, every own check passed
+     - 6
+     - 31,313 (patched RTL)
+     - 41,422
+     - +73.5 (SS, routed, extracted)
+     - 0
+     - +7.6 (FF)
+     - not rerun (incremental routing of 28 nets)
+     - 0
+     - 40,520
 
 Records
 -------
@@ -131,3 +142,5 @@ Records
 * *r07: the leaf level without clock gates, and stubs that reach one pin* (``r07_leaf_level.rst``)
 * *r08: clock pin access mended by ECO* (``r08_pin_access_eco.rst``)
 * *Release 1.0* (``release_1.0.rst``)
+* *e1: release 1.1 as a metal-only ECO* (``e1_clear_errors_eco.rst``)
+* *Release 1.1* (``release_1.1.rst``)
