@@ -26,9 +26,11 @@ export SC_LEF := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x
 export ADDITIONAL_LEFS := $(foreach m,$(MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 export SYNTH_LIBS := $(SLOW_LIB_FILES)
 
-FUNC_SDC := constraints/func.sdc
+# the func constraints of the level being built; a speed grade's own file sources constraints/func.sdc
+FUNC_SDC ?= constraints/func.sdc
+export FUNC_SDC
 SHIFT_SDC := constraints/shift.sdc
-SDC_FILES := $(FUNC_SDC) $(SHIFT_SDC) constraints/ports.tcl constraints/environment.sdc constraints/budgets.sdc
+SDC_FILES := $(sort $(FUNC_SDC) constraints/func.sdc $(SHIFT_SDC) constraints/ports.tcl constraints/environment.sdc constraints/budgets.sdc)
 
 .PHONY: all synth floorplan grid place cts route eco gds views signoff signoff-slack routed-picture early equiv check-floorplan check-floorplan-bad picture clean FORCE
 all: place
@@ -44,7 +46,7 @@ SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 $(STAMP_DIR)/synth.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
 
-FLOOR_INPUTS := $(STAMP_DIR)/synth.sha flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/checks.tcl flow/padding.tcl
+FLOOR_INPUTS := $(STAMP_DIR)/synth.sha flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/checks.tcl flow/padding.tcl $(FLOORPLAN_PINS)
 $(STAMP_DIR)/floorplan.sha: FORCE $(STAMP_DIR)/synth.sha
 	$(call stamp,$(FLOOR_INPUTS))
 

@@ -1,8 +1,9 @@
 # units: ps and fF
 source constraints/ports.tcl
 
-# core clock
-create_clock -name core -period 1176 [get_ports core_clk]
+# core clock: 1,176 ps unless a speed grade's constraints set core_period before reading these
+if {![info exists core_period]} { set core_period 1176 }
+create_clock -name core -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core]
 set_clock_uncertainty -hold 10 [get_clocks core]
 
@@ -28,8 +29,8 @@ set_output_delay {*}$fabric_edge -min 0 $scan_outputs
 # core and fabric are asynchronous. Every crossing passes a two-flop synchronizer, or is
 # held data that a synchronized acknowledge qualifies, so the data only has to arrive within
 # one core period of its launch, whatever the two trees' latencies.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks core] -to [get_clocks fabric]
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks fabric] -to [get_clocks core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks core] -to [get_clocks fabric]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks fabric] -to [get_clocks core]
 
 # the synchronizers resolve the capture edge, so a hold check between the asynchronous
 # clocks has no meaning

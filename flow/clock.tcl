@@ -5,7 +5,7 @@ read_db $flow_dir/place.odb
 source flow/padding.tcl
 set block [ord::get_db_block]
 
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M5-M7
@@ -116,7 +116,7 @@ puts "clock: $trunks trunk nets on the double rule"
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tree clock_cts

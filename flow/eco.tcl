@@ -13,7 +13,7 @@ source flow/padding.tcl
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc constraints/$eco_constraints.sdc
+read_sdc [expr {$eco_constraints eq "func" ? $func_sdc : "constraints/$eco_constraints.sdc"}]
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M5-M7

@@ -3,8 +3,8 @@ source flow/checks.tcl
 
 read_verilog $flow_dir/synth.v
 link_design $::env(TOP)
-read_sdc constraints/func.sdc
-check_sdc_queries {constraints/func.sdc constraints/shift.sdc constraints/budgets.sdc constraints/environment.sdc constraints/ports.tcl}
+read_sdc $func_sdc
+check_sdc_queries [lsort -unique [list $func_sdc constraints/func.sdc constraints/shift.sdc constraints/budgets.sdc constraints/environment.sdc constraints/ports.tcl]]
 check_constraints
 
 set block [ord::get_db_block]
@@ -78,10 +78,11 @@ proc lay_out_core {core_area {core_width 0}} {
   global block site_width row_height halo_x halo_y tap_master tap_distance die core
   global record_macros payload_macros queue_macro stack_macro ram_width ram_height channel stream_strip pair_width
 
-  # die 2 by 3, core one micron inside
+  # die 2 by 3, core one micron inside; a speed grade keeps the released die (FLOORPLAN_DIE_WIDTH)
   set margin 1.0
   set k [expr {(10.0 * $margin + sqrt(100.0 * $margin * $margin - 24.0 * (4.0 * $margin * $margin - $core_area))) / 12.0}]
   set die_width [expr {2.0 * [snap $k 0.002]}]
+  if {[info exists ::env(FLOORPLAN_DIE_WIDTH)]} { set die_width $::env(FLOORPLAN_DIE_WIDTH) }
   set die_height [expr {1.5 * $die_width}]
   if {$core_width == 0} { set core_width [expr {$die_width - 2.0 * $margin}] }
   set core_x0 [snap [expr {($die_width - $core_width) / 2.0}] $site_width]
@@ -158,17 +159,22 @@ proc lay_out_core {core_area {core_width 0}} {
 # lost to the macros' track alignment are only known once a core is laid out. The alignment
 # moves the core's height in steps of eight rows, so the die is taken from the first size that
 # leaves the share at or below the target, and the core is then narrowed to meet it.
-set tap_area [lay_out_core [expr {($cell_area + $macro_area) / $target_utilization}]]
-set core_area [expr {($cell_area + $tap_area + $macro_area) / $target_utilization}]
-for {set step 0} {$step < 40} {incr step} {
-  set tap_area [lay_out_core $core_area]
-  lassign $core core_x0 core_y0 core_x1 core_y1
-  set utilization [expr {($cell_area + $tap_area + $macro_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
-  if {$utilization <= $target_utilization} break
-  set core_area [expr {$core_area * 1.002}]
+if {[info exists ::env(FLOORPLAN_DIE_WIDTH)]} {
+  # a speed grade takes the released die and core width as they are, whatever its cell area
+  set tap_area [lay_out_core 0.0 $::env(FLOORPLAN_CORE_WIDTH)]
+} else {
+  set tap_area [lay_out_core [expr {($cell_area + $macro_area) / $target_utilization}]]
+  set core_area [expr {($cell_area + $tap_area + $macro_area) / $target_utilization}]
+  for {set step 0} {$step < 40} {incr step} {
+    set tap_area [lay_out_core $core_area]
+    lassign $core core_x0 core_y0 core_x1 core_y1
+    set utilization [expr {($cell_area + $tap_area + $macro_area) / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+    if {$utilization <= $target_utilization} break
+    set core_area [expr {$core_area * 1.002}]
+  }
+  set narrow [expr {($core_x1 - $core_x0) * $utilization / $target_utilization}]
+  set tap_area [lay_out_core $core_area $narrow]
 }
-set narrow [expr {($core_x1 - $core_x0) * $utilization / $target_utilization}]
-set tap_area [lay_out_core $core_area $narrow]
 lassign $core core_x0 core_y0 core_x1 core_y1
 lassign $die - - die_width die_height
 set core_width [expr {$core_x1 - $core_x0}]
@@ -189,7 +195,9 @@ foreach {label value} [list \
   puts [format "floorplan: %-22s %s" $label $value]
 }
 close $sizing
-if {abs($utilization - $target_utilization) > 0.005} { flow_fail "utilization [format %.3f $utilization] is off the target" }
+if {[info exists ::env(FLOORPLAN_DIE_WIDTH)]} {
+  if {$utilization > $::env(FLOORPLAN_MAX_UTILIZATION)} { flow_fail "utilization [format %.3f $utilization] in the released die is over $::env(FLOORPLAN_MAX_UTILIZATION)" }
+} elseif {abs($utilization - $target_utilization) > 0.005} { flow_fail "utilization [format %.3f $utilization] is off the target" }
 check_macros
 
 # scan flops in place of the plain ones
@@ -238,6 +246,32 @@ set queue_box [$queue_macro getBBox]
 set_io_pin_constraint -pin_names $stream_pins -region bottom:[expr {[microns [$queue_box xMin]] - 8.0}]-[expr {[microns [$queue_box xMax]] + 8.0}]
 set_io_pin_constraint -pin_names $north_pins -region top:*
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# A speed grade keeps every pin where the released layout put it: each signal pin's layer, box
+# and status are copied from the released DEF (FLOORPLAN_PINS) over what the pin placer chose.
+if {[info exists ::env(FLOORPLAN_PINS)]} {
+  set channel [open $::env(FLOORPLAN_PINS)]
+  set text [read $channel]
+  close $channel
+  set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+  set copied 0
+  foreach entry [lrange [split $section ";"] 1 end] {
+    if {![regexp {^\s*-\s+(\S+)\s+\+\s+NET} $entry - name] || [string match "*SPECIAL*" $entry]} continue
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} $entry - layer x0 y0 x1 y1 status x y]} {
+      flow_fail "released pin $name: unparsed entry"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { flow_fail "released pin $name is not a port of this netlist" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[$db getTech] findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $bpin setPlacementStatus [dict get {PLACED PLACED FIXED FIRM} $status]
+    incr copied
+  }
+  set ports [llength [lmap bterm [$block getBTerms] { if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue; set bterm }]]
+  puts "floorplan: $copied of $ports signal pins copied from $::env(FLOORPLAN_PINS)"
+  if {$copied != $ports} { flow_fail "only $copied of $ports signal pins were found in the released DEF" }
+}
 
 # regions: result pipe stages near their edges, stream output registers in the strip
 proc make_region {name box insts} {

@@ -4,12 +4,12 @@ read_db $flow_dir/grid.odb
 source flow/padding.tcl
 set block [ord::get_db_block]
 
-read_sdc constraints/func.sdc
+read_sdc $func_sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M2-M7
 check_constraints
-check_sdc_queries {constraints/func.sdc constraints/shift.sdc constraints/budgets.sdc constraints/environment.sdc constraints/ports.tcl}
+check_sdc_queries [lsort -unique [list $func_sdc constraints/func.sdc constraints/shift.sdc constraints/budgets.sdc constraints/environment.sdc constraints/ports.tcl]]
 
 # The placer packs the result registers against the inner edge of their regions, and the bus
 # then overflows the horizontal tracks there. A partial blockage over each stage region keeps

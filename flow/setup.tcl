@@ -1,5 +1,7 @@
 set flow_dir $::env(FLOW_DIR)
 set report_dir $::env(REPORT_DIR)
+# func constraints of the level being built
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 file mkdir $report_dir
 
 # kit and macros

@@ -2,6 +2,7 @@
 set corner $::env(VIEW_CORNER)
 set flow_dir $::env(FLOW_DIR)
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$flow_dir/views"}]
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
 file mkdir $view_dir
 set_thread_count 4
 
@@ -17,7 +18,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   set mode $::env(VIEW_MODE)
   read_spef $view_dir/$::env(TOP)_$corner.spef
   set ::clock_tree_built 1
-  read_sdc constraints/$mode.sdc
+  read_sdc [expr {$mode eq "func" ? $func_sdc : "constraints/$mode.sdc"}]
   set_propagated_clock [all_clocks]
   write_sdc $view_dir/$::env(TOP)_$mode.sdc
   exit
@@ -28,7 +29,7 @@ if {[info exists ::env(VIEW_MODE)]} {
 proc without_drivers {file} {
   set lines {}
   foreach line [split [read [set channel [open $file]]] \n] {
-    if {[regexp {^\s*source\s+(constraints/environment\.sdc)} $line - included]} {
+    if {[regexp {^\s*source\s+(constraints/(environment|func)\.sdc)} $line - included]} {
       lappend lines {*}[without_drivers $included]
     } elseif {![string match set_driving_cell* [string trim $line]]} {
       lappend lines $line
@@ -39,7 +40,7 @@ proc without_drivers {file} {
 }
 set sdc $view_dir/func_${corner}_model.sdc
 set channel [open $sdc w]
-puts $channel [join [without_drivers constraints/func.sdc] \n]
+puts $channel [join [without_drivers $func_sdc] \n]
 close $channel
 
 # The timer sees the extraction only once its SPEF is read back, and would time the model

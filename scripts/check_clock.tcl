@@ -17,8 +17,9 @@ foreach lib $libs { read_liberty $lib }
 foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
 read_def $def
 if {[info exists ::env(MUTATE)]} { source $::env(MUTATE) }
-read_sdc constraints/func.sdc
-puts "$corner read: $def, [llength $libs] cell libraries of $corner, [llength $::env(MACRO_LIBS)] typical macro libraries, constraints/func.sdc"
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+read_sdc $func_sdc
+puts "$corner read: $def, [llength $libs] cell libraries of $corner, [llength $::env(MACRO_LIBS)] typical macro libraries, $func_sdc"
 
 source scripts/clock_walk.tcl
 set tree [clock_walk core_clk]

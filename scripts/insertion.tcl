@@ -15,7 +15,8 @@ read_verilog $::env(NETLIST)
 link_design $::env(TOP)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/func.sdc"}]
+read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 # Latency is counted from the port, so the port driver of the constraints sets the slew there

@@ -18,11 +18,12 @@ foreach lib $libs { read_liberty $lib }
 foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
 read_def $def
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+set sdc [expr {$mode eq "func" && [info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/$mode.sdc"}]
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 read_spef $spef
-puts "read: $def, $spef, [llength $libs] cell libraries of $corner, constraints/$mode.sdc, $side paths"
+puts "read: $def, $spef, [llength $libs] cell libraries of $corner, $sdc, $side paths"
 
 # the classes that the layout manual names, by start and end point
 proc path_class {from to} {
