@@ -137,6 +137,9 @@ $(FLOW_DIR)/views/$(TOP).lef: $(FLOW_DIR)/eco.odb flow/views.tcl
 # release 1.1, a metal-only change on the routed 1.0 database
 include eco/eco1.mk
 
+# release 1.2, the 1 GHz speed grade, built by the same stages from its own sources
+include ghz/ghz.mk
+
 # sign-off of both levels and the own checks on each; every step runs, and any failure fails the target
 signoff: $(FLOW_DIR)/final.gds $(ECO1_DIR)/final.gds $(ECO1_DIR)/synth.v
 	@failed=""; \

@@ -1,0 +1,44 @@
+# release 1.2: the 1 GHz speed grade (level let_builder_1ghz), release 1.1's function closed with
+# the core clock at 1,000 ps. Its sources are the 1.0 rtl and bench copied to build/ghz/src, with
+# release 1.1's two patches (eco/rtl.patch, eco/tb.patch) and then the series ghz/rtl/*.patch
+# applied. rtl/ and eco/ stay as released: eco/eco1.mk applies every eco/*.patch to the 1.1 copy,
+# so the 1.2 series lives here. The layout runs the same stages as 1.0, in build/ghz/flow.
+GHZ := let_builder_1ghz
+GHZ_DIR := build/ghz
+GHZ_SRC := $(GHZ_DIR)/src
+GHZ_FLOW := $(GHZ_DIR)/flow
+GHZ_SDC := constraints/func_1ghz.sdc
+GHZ_PATCHES := eco/rtl.patch eco/tb.patch $(sort $(wildcard ghz/rtl/*.patch))
+GHZ_RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("ghz/design.json"))["files"]))')
+
+.PHONY: ghz-sources ghz-synth ghz-place ghz-route ghz ghz-gds
+ghz-sources: $(GHZ_SRC)/applied
+
+$(GHZ_DIR)/stamps/sources.sha: FORCE
+	$(call stamp,$(RTL_FILES) tb/let_builder_tb.sv $(GHZ_PATCHES))
+
+$(GHZ_SRC)/applied: $(GHZ_DIR)/stamps/sources.sha
+	rm -rf $(GHZ_SRC) && mkdir -p $(GHZ_SRC)/rtl $(GHZ_SRC)/tb
+	cp $(RTL_FILES) $(GHZ_SRC)/rtl/
+	cp tb/let_builder_tb.sv $(GHZ_SRC)/tb/
+	for patch in $(GHZ_PATCHES); do patch -s -p1 -d $(GHZ_SRC) < $$patch || exit 1; done
+	touch $@
+
+# The stages of the Makefile, run on the 1.2 sources and constraints in a folder of their own.
+# The chip takes the faster block in the same place, so the floorplan keeps the released die and
+# core width, and copies every signal pin from the routed 1.0 layout.
+GHZ_FLOOR := FLOORPLAN_DIE_WIDTH=166.352 FLOORPLAN_CORE_WIDTH=163.836 FLOORPLAN_MAX_UTILIZATION=0.48 \
+  FLOORPLAN_PINS=$(FLOW_DIR)/final.def
+GHZ_MAKE = $(GHZ_FLOOR) $(MAKE) --no-print-directory FLOW_DIR=$(GHZ_FLOW) RTL_FILES="$(GHZ_RTL_FILES)" \
+  FUNC_SDC=$(GHZ_SDC) FLOORPLAN_PINS=$(FLOW_DIR)/final.def
+
+ghz-synth: ghz-sources
+	$(GHZ_MAKE) synth
+ghz-place: ghz-sources $(FLOW_DIR)/final.def
+	$(GHZ_MAKE) place
+ghz-route: ghz-sources $(FLOW_DIR)/final.def
+	$(GHZ_MAKE) route
+ghz: ghz-sources $(FLOW_DIR)/final.def
+	$(GHZ_MAKE) eco
+ghz-gds: ghz-sources $(FLOW_DIR)/final.def
+	$(GHZ_MAKE) $(GHZ_FLOW)/final.gds
