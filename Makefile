@@ -160,14 +160,15 @@ doc/images/routed.png: $(FLOW_DIR)/final.def flow/routed_picture.tcl
 clean:
 	rm -rf $(FLOW_DIR)/*.odb $(FLOW_DIR)/*.def $(FLOW_DIR)/*.v $(FLOW_DIR)/*.spef $(FLOW_DIR)/*.gds $(FLOW_DIR)/views $(STAMP_DIR)
 
-# equivalence of the placed netlist with the rtl, scan outputs taken off both sides
-EQUIV_DIR = $(realpath build)/flow/equiv
+# equivalence of the placed netlist (or EQUIV_NETLIST) with the rtl, scan outputs taken off both sides
+EQUIV_DIR ?= $(realpath build)/flow/equiv
+EQUIV_NETLIST ?= $(FLOW_DIR)/place.v
 export equiv_job
 equiv: $(FLOW_DIR)/place.odb
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	$(EQUIV_REF) $(EQUIV_DIR)/in/ref.v $(foreach lib,$(SLOW_LIB_FILES) $(MACRO_LIBS),--lib $(lib)) $(RTL_FILES)
 	sed -e 's/^\(\s*\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' -e '/^module $(TOP)/,/);/{/^\s*scan_out,\s*$$/d;s/,\s*scan_out\s*);/);/}' \
-	  $(FLOW_DIR)/place.v > $(EQUIV_DIR)/in/net.v
+	  $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
 	cp -r $(FLOW_DIR)/stages $(EQUIV_DIR)/in/stages
 	printf '%s\n' "$$equiv_job" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml

@@ -42,3 +42,27 @@ ghz: ghz-sources $(FLOW_DIR)/final.def
 	$(GHZ_MAKE) eco
 ghz-gds: ghz-sources $(FLOW_DIR)/final.def
 	$(GHZ_MAKE) $(GHZ_FLOW)/final.gds
+
+# the project's own checks on the 1.2 layout: the checks of 1.0 with the 1.2 sources and
+# constraints, the floorplan check on its floorplan and placement, and the equivalence of its
+# placed and final netlists with the 1.2 rtl
+GHZ_CHECKS := $(GHZ_DIR)/checks
+GHZ_CHECK_MAKE = $(GHZ_MAKE) CHECK_DEF=$(GHZ_FLOW)/final.def CHECKS_DIR=$(GHZ_CHECKS)
+.PHONY: ghz-checks ghz-equiv ghz-paths
+ghz-checks: ghz-sources
+	@failed=""; \
+	$(GHZ_CHECK_MAKE) -k checks || failed="$$failed checks"; \
+	$(GHZ_MAKE) check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory ghz-equiv || failed="$$failed ghz-equiv"; \
+	if [ -n "$$failed" ]; then echo "ghz-checks: failed:$$failed"; exit 1; fi
+
+ghz-equiv: ghz-sources
+	@failed=""; for stage in place final; do \
+	  $(GHZ_MAKE) equiv EQUIV_NETLIST=$(GHZ_FLOW)/$$stage.v EQUIV_DIR=$(realpath build)/ghz/equiv_$$stage \
+	    > $(GHZ_DIR)/equiv_$$stage.log 2>&1 || failed="$$failed $$stage"; \
+	  echo "$$stage netlist: $$(grep -E $(EQUIV_VERDICT) $(GHZ_DIR)/equiv_$$stage.log || echo "no verdict, see $(GHZ_DIR)/equiv_$$stage.log")"; \
+	done; if [ -n "$$failed" ]; then echo "ghz-equiv: failed:$$failed"; exit 1; fi
+
+# the worst paths of each group at 1,000 ps, as for 1.0
+ghz-paths: ghz-sources
+	$(GHZ_CHECK_MAKE) paths
