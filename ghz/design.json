@@ -60,13 +60,13 @@
       "+test=backpressure",
       "+test=malformed",
       "+test=opening",
-      "+test=core_reset +period_ns=0.997",
-      "+test=fabric_reset +period_ns=0.997",
-      "+test=both_resets +period_ns=0.997",
-      "+test=crossing +period_ns=0.997",
-      "+test=races +period_ns=0.997",
-      "+test=handshake +period_ns=0.997",
-      "+test=clear_errors +period_ns=0.997"
+      "+test=core_reset +period_ns=0.998",
+      "+test=fabric_reset +period_ns=0.998",
+      "+test=both_resets +period_ns=0.998",
+      "+test=crossing +period_ns=0.998",
+      "+test=races +period_ns=0.998",
+      "+test=handshake +period_ns=0.998",
+      "+test=clear_errors +period_ns=0.998"
     ]
   },
   "spec": "doc/plan.rst",
