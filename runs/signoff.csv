@@ -20,6 +20,27 @@ let_builder,setup_slack_ns,0.073473
 let_builder,synth_cells,31367
 let_builder,timed_endpoints,39110
 let_builder,wire_length_um,443828
+let_builder_1ghz,bench_descent_cycles,7
+let_builder_1ghz,bench_sibling_stall_cycles,0
+let_builder_1ghz,bench_stream_gap_cycles,1
+let_builder_1ghz,bench_workload_cycles,3655
+let_builder_1ghz,bench_workload_end_ns,3688
+let_builder_1ghz,bench_workload_flits_sent,1862
+let_builder_1ghz,bench_workload_nodes_tested,816
+let_builder_1ghz,bench_workload_start_ns,32
+let_builder_1ghz,cell_area_um2,6227.34
+let_builder_1ghz,core_area_um2,40519.9
+let_builder_1ghz,die_area_um2,41509.5
+let_builder_1ghz,excepted_endpoints,324
+let_builder_1ghz,exceptions,6
+let_builder_1ghz,hold_slack_ns,0.008858
+let_builder_1ghz,max_delays_ns,1
+let_builder_1ghz,period_ns,1
+let_builder_1ghz,power_mw,76.6744
+let_builder_1ghz,setup_slack_ns,0.050323
+let_builder_1ghz,synth_cells,32739
+let_builder_1ghz,timed_endpoints,39110
+let_builder_1ghz,wire_length_um,451961
 let_builder_eco1,bench_descent_cycles,7
 let_builder_eco1,bench_sibling_stall_cycles,0
 let_builder_eco1,bench_stream_gap_cycles,1
