@@ -329,6 +329,111 @@ The worst slack of the design stays +65.4 ps setup and +7.9 ps hold by the flow'
 in 1.0. ``make eco1-layers`` compares the two DEFs: only the 28 changed nets have new wiring, on
 M1 (the enclosures of V1 vias at pins), V1, M2, V2, M3, V3 and M4. The stage takes about 8 s.
 
+Release 1.2: the 1 GHz speed grade
+----------------------------------
+
+Level ``let_builder_1ghz`` is release 1.1's function closed with the core clock at 1,000 ps at
+SS instead of 1,176 ps. Every other limit is as released, the port budgets in picoseconds
+included, and the chip takes the block in the place of release 1.0: the outline and every pin
+stay. ``make ghz`` builds it with the same eight stages as 1.0, in ``build/ghz/flow``, from the
+1.2 sources and ``constraints/func_1ghz.sdc``, which sets the core period and then reads the
+func constraints of 1.0. The 1.2 sources are the 1.0 RTL and bench copied to ``build/ghz/src``
+with release 1.1's two patches and the series ``ghz/rtl/*.patch`` applied. They live apart from
+``rtl/`` and ``eco/`` because the 1.0 RTL is frozen and the 1.1 build applies every patch in
+``eco/``. The series is empty: no path called for an RTL change (below).
+
+Read
+~~~~
+
+Run g1 synthesized the 1.1 RTL at 1,000 ps and laid it out with the 1.0 flow unchanged. By
+arithmetic from run r08 alone, each group would lose the 176 ps taken off the period: the lanes
+would end at -100 ps, the walker loop at -33 ps, pack at -27 ps and the input ports at -41 ps.
+They did not, because synthesis builds each cone for the clock that it is given. In run r01
+the clamp path ended in a ripple of twelve ``FAx1`` full adders (580 ps). In g1 the worst clamp
+path (``pass_buffer`` to ``g_lane[1].u_lane.distance[31]``) has no full adder: 25 gates of
+AND-OR, OR-AND and majority logic, most of them LVT or SLVT, take 823 ps from the clock pin to
+the D pin. The cost was 2.6% more cell area (5,729.5 against 5,584.0 um2, scan twins counted)
+and 32,749 cells against 31,367. The floorplan
+script sized the die from that area, one step of the macro grid larger than the released die
+(167.160 by 250.740 um), which the level must not do. Slack by group from ``make ghz-paths`` on
+g1's routed design (SS setup, FF hold, ps), beside r08 and r08 less 176 ps:
+
+============================  =========  ==========  ==========  =========
+group                         r08 setup  r08 - 176   g1 setup    g1 hold
+============================  =========  ==========  ==========  =========
+lanes (clamp, square, sum)    +75.7      -100.3      +50.1       +11.9
+walker and stack loop         +143.3     -32.7       +88.2       +10.8
+pack                          +149.3     -26.7       +74.7       +9.2
+result bus stages             +268.3     +92.3       +128.3      +12.4
+input ports                   +135.1     -40.9       +69.5       +13.8
+output ports                  +181.5     +5.5        +66.3       +63.6
+macro reads                   +476.8     +300.8      +333.7      +187.4
+macro inputs                  +381.9     +205.9      +263.6      +13.2
+============================  =========  ==========  ==========  =========
+
+Plan
+~~~~
+
+What limits each group at 1,000 ps, read from g1's paths, and the fix at its cause:
+
+* Lanes: the pass-buffer select (``u_walker.pass_buffer``) reaches the 864 box multiplexers of
+  the six lanes and then the clamp's compare and subtract; the sum stage's 35-bit sign add is
+  next. Logic depth and the select's fan-out limit it. Fix in reserve, if a later run loses the
+  margin: a box register in each lane, loaded from the selected buffer, which takes the select
+  and its fan-out off the path. The box holds still for a whole pass, so the register adds no
+  stage to the node pipeline, the model's in-flight depth stays 6 and the descent figure 7 of
+  9. Not applied: g1 meets with 50 ps.
+* Walker loop: pack's result-buffer head into the walker's reservation sum. Logic depth; met
+  with 88 ps, no change.
+* Pack: the credit inputs straight into their registers. The port budget (650 ps of 1,000)
+  and the wire from the south pins limit it; the pins must stay, and each port already meets
+  its flop without a buffer. No change.
+* Result bus: the 590 ps budget and the wire from the west and east pins into the stage
+  regions. No change.
+* Input ports: ``load_valid`` to the enables of the store's 256 write-data registers. The
+  budget (530 ps) and the fan-out limit it. Fix in reserve: write data taken every cycle, since
+  the macros read it only in the cycle after an accepted beat, which removes the fan-out. Not
+  applied: g1 meets with 69.5 ps.
+* Output ports: the stream output registers to their pins, limited by the budget (650 ps) and
+  the clock insertion delay. No change.
+* Macros: hundreds of picoseconds to spare; the hold of the macro inputs is unchanged by the
+  period.
+* Vt: repair may swap to LVT and SLVT as in 1.0. The stated ceiling for this level is an SLVT
+  share of 10%, well below the 35% limit; g1 placed 6.6%.
+* Floorplan: the one justified change. The level keeps the released die (166.352 by 249.528 um)
+  and core width (163.836 um), so the macros land where 1.0 placed them, and copies every signal
+  pin's layer and box from the routed 1.0 DEF over the pin placer's choice. The cells then fill
+  46.36% of the core.
+
+Run g2 is the level: g1 with the released outline and pins (``FLOORPLAN_DIE_WIDTH``,
+``FLOORPLAN_CORE_WIDTH`` and ``FLOORPLAN_PINS`` from ``ghz/ghz.mk``). Placed timing at SS, with
+scan flops, clock gates, derates and uncertainty in, was +3.9 ps before the clock tree and
+routing; the flow's figure after the ECO stage was +46.6 ps setup and +9.3 ps hold. Slack by
+group from ``make ghz-paths`` on g2's routed design (ps):
+
+============================  ==========  =======  ===============================================
+group                         setup, SS   hold,    what limits it
+                              func        FF
+============================  ==========  =======  ===============================================
+lanes (clamp, square, sum)    +65.7       +11.4    the sum stage's sign add into ``open``, and
+                                                   for hold the scan inputs
+walker and stack loop         +71.3       +12.2    pack's result-buffer head into the walker's
+                                                   reservation sum
+pack                          +54.5       +12.1    ``stream_credit`` into ``credit_in``: the port
+                                                   budget and the wire from the south pins
+result bus stages             +118.6      +11.1    the result inputs into stage 1, by the budget
+input ports                   +54.5       +12.7    ``stream_credit`` as above, then ``load_valid``
+                                                   into the write-data enables (+55.2)
+output ports                  +89.4       +63.3    the stream output registers to their pins
+macro reads                   +363.5      +185.3   record read data into the record register
+macro inputs                  +261.0      +11.5    queue address, and for hold the record write
+                                                   data
+============================  ==========  =======  ===============================================
+
+No group is within 5% of the period of a miss at sign-off (+50.3 ps setup, +8.9 ps hold), so
+neither reserve fix is applied and the 1.2 RTL is release 1.1's. The whole sign-off and the own
+checks of g2 are in its record (*g2: release 1.2 at 1,000 ps*).
+
 GDS and views
 -------------
 
