@@ -398,6 +398,84 @@ and clear always resolve at the same edge, so the hazard of R11-3 is not produce
 write of zero would pass too. In simulation every drop of the clear switched at the second edge
 after the write, so a core one edge slower would also pass.
 
+Release 1.2 plan review
+-----------------------
+
+The plan of the 1 GHz level (core period 1,000 ps, every other limit as released, the bench
+locked) was read by one reader against the budgets and limits. The port budgets, the reset
+lengths, the descent bound with a further pipeline stage, the SLVT share and the drop at 1 GHz
+were recomputed and left room. The five findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G-1
+     - A timing miss is listed in ``signoff/pending`` while the locked bench folder brings
+       ``tb/pending``: with both lists in the checkout every sign-off run of every level stops
+       with an error.
+     - high
+     - one list, ``signoff/pending``. The lock copy leaves ``pending`` out, so the project holds
+       no ``tb/pending``. Nothing is open in release 1.2, so no list is committed
+     - each level's ``lock`` and ``design`` checks passed once with a one-row
+       ``signoff/pending`` in place, and stopped with SIGNOFF ERROR once ``tb/pending`` stood
+       beside it (probe, not committed)
+   * - G-2
+     - A register split in the lane or read path raises the model's in-flight depth from 6 to 7.
+       Regenerating the case files changes the locked backpressure file, and not regenerating
+       fails the model's ``--check``.
+     - high
+     - no pipeline stage was added: the 1.2 RTL is release 1.1's, so the depth stays 6 in every
+       release, the model is unchanged and the case files stay as generated. Had a stage been
+       added, the depth would have become a setting of the model per release with tests of its
+       own
+     - model unit tests and ``--check``; lock check (0 of 8 locked files changed)
+   * - G-3
+     - The locked list admits any row, so a bench, mutant, coverage or equivalence failure of
+       the 1.2 RTL could be listed as open and the job called done.
+     - high
+     - only a timing row may stand, after three recorded attempts. None is needed: the level
+       met timing in its first layout
+     - the level's whole sign-off (run g2): bench, mutants, coverage, equivalence, lock and
+       frozen pass
+   * - G-4
+     - At a core period of exactly 1,000 ps the 2,000 ps fabric clock is locked in phase: each
+       fabric edge falls 129 ps before a core edge in every run, so the crossing, reset and race
+       runs see one interleaving only, where at 1,176 ps the edges walked across the core cycle.
+     - medium
+     - the seven runs that cross clocks (``core_reset``, ``fabric_reset``, ``both_resets``,
+       ``crossing``, ``races``, ``handshake``, ``clear_errors``) give ``+period_ns=0.998``
+       ahead of the one that sign-off appends, and the first wins
+     - those runs at 0.998 ns, phases below
+   * - G-5
+     - A 1.2 patch in ``eco/`` is picked up by the 1.1 build, which applies every patch there,
+       so 1.1 no longer equals its metal change; a parameter in ``rtl/`` edits the frozen 1.0 RTL
+       that the 1.1 patch must apply to.
+     - high
+     - the 1.2 sources live in ``ghz/``: a make include, the design description and the patch
+       series ``ghz/rtl/*.patch`` (empty), applied with release 1.1's two patches to a copy in
+       ``build/ghz/src``. ``rtl/`` and ``eco/`` are as released
+     - 1.0 rebuilt equal to run r08 but for the date line; 1.1's equivalence and frozen checks
+       in the clean-clone ``make signoff``
+
+Phases of G-4. The bench steps time in picoseconds, so the core period must have an even
+number of picoseconds for the run to apply it exactly: 0.998 ns gives a half period of 499 ps
+(0.997 ns would be rounded to 0.998 ns, as sign-off reported in run g2). Core edges rise at
+0.499 + 0.998 k ns and fabric edges at 1.371 + 2 j ns, so the j-th fabric edge falls
+(872 + 4 j) mod 998 ps after the last core edge. It moves 4 ps a fabric cycle and crosses the
+whole core cycle every 249.5 fabric cycles (499 ns); successive sweeps are offset by 2 ps. The
+runs end at about 3 us (``fabric_reset``), 4 us (``core_reset``, ``both_resets``, ``races``),
+19 us (``handshake``), 25 us (``crossing``) and 45 us (``clear_errors``), as the simulator reports
+them to the microsecond, so each sweeps the core cycle at least 5 times and meets every phase to
+within 2 ps. At 1,000 ps the phase would be 871 ps in
+every cycle, and at 1,176 ps it steps by 824 ps a fabric cycle. The other five runs take the
+1,000 ps that sign-off appends.
+
 Surviving mutants
 -----------------
 
