@@ -140,14 +140,35 @@ include eco/eco1.mk
 # release 1.2, the 1 GHz speed grade, built by the same stages from its own sources
 include ghz/ghz.mk
 
-# sign-off of both levels and the own checks on each; every step runs, and any failure fails the target
-signoff: $(FLOW_DIR)/final.gds $(ECO1_DIR)/final.gds $(ECO1_DIR)/synth.v
+# sign-off of each level with the own checks on its layout; every step runs, and any failure
+# fails the target. make signoff signs off all three levels, one whole sign-off at a time.
+SIGNOFF_LEVELS := let_builder let_builder_eco1 let_builder_1ghz
+.PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
+signoff-let_builder: $(FLOW_DIR)/final.gds
 	@failed=""; \
 	signoff run signoff/let_builder.toml --out build/signoff $(SIGNOFF_FLAGS) || failed="$$failed let_builder"; \
 	$(MAKE) --no-print-directory -k checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "signoff-let_builder: failed:$$failed"; exit 1; fi
+
+signoff-let_builder_eco1: $(ECO1_DIR)/final.gds $(ECO1_DIR)/synth.v
+	@failed=""; \
 	signoff run signoff/let_builder_eco1.toml --out build/signoff-eco1 $(SIGNOFF_FLAGS) || failed="$$failed let_builder_eco1"; \
 	$(MAKE) --no-print-directory -k eco1-checks || failed="$$failed eco1-checks"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: both levels and their checks passed"
+	if [ -n "$$failed" ]; then echo "signoff-let_builder_eco1: failed:$$failed"; exit 1; fi
+
+signoff-let_builder_1ghz: $(FLOW_DIR)/final.def
+	@$(MAKE) --no-print-directory ghz-gds
+	@failed=""; \
+	signoff run signoff/let_builder_1ghz.toml --out build/signoff-ghz $(SIGNOFF_FLAGS) || failed="$$failed let_builder_1ghz"; \
+	$(MAKE) --no-print-directory -k ghz-checks || failed="$$failed ghz-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff-let_builder_1ghz: failed:$$failed"; exit 1; fi
+
+signoff:
+	@failed=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: the three levels and their checks passed"
 
 signoff-slack: $(FLOW_DIR)/final.def
 	signoff run signoff/let_builder.toml --only slack,electrical --out build/signoff-slack
@@ -204,8 +225,8 @@ include tb/index.mk
 include scripts/handoff.mk
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := model-test bench-signoff eco1-bench place check-floorplan check-floorplan-bad equiv early
-.PHONY: ci model-test bench-signoff eco1-bench $(addprefix ci-,$(CI_STEPS))
+CI_STEPS := model-test bench-signoff eco1-bench ghz-bench place check-floorplan check-floorplan-bad equiv early
+.PHONY: ci model-test bench-signoff eco1-bench ghz-bench $(addprefix ci-,$(CI_STEPS))
 
 model-test:
 	python3 model/test_model.py
@@ -216,6 +237,10 @@ bench-signoff:
 # the release 1.1 bench on the patched rtl
 eco1-bench: eco1-sources
 	signoff run signoff/let_builder_eco1.toml --only lock,design,bench --out build/signoff-eco1-bench
+
+# the release 1.2 bench on the 1.2 rtl
+ghz-bench: ghz-sources
+	signoff run signoff/let_builder_1ghz.toml --only lock,design,bench --out build/signoff-ghz-bench
 
 ci:
 	@passed=0; failed=0; failures=""; \
