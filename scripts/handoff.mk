@@ -9,6 +9,12 @@ else ifeq ($(HANDOFF_LEVEL),$(ECO1))
 HANDOFF_DIR := build/handoff-eco1
 HANDOFF_FLOW := $(ECO1_DIR)
 HANDOFF_DB := $(ECO1_DIR)/eco1.odb
+else ifeq ($(HANDOFF_LEVEL),$(GHZ))
+HANDOFF_DIR := build/handoff-1ghz
+HANDOFF_FLOW := $(GHZ_FLOW)
+HANDOFF_DB := $(GHZ_FLOW)/eco.odb
+# the views and the insertion report read the constraints of the 1 GHz level
+FUNC_SDC := $(GHZ_SDC)
 else
 $(error unknown HANDOFF_LEVEL $(HANDOFF_LEVEL))
 endif
@@ -130,20 +136,31 @@ handoff-rules:
 # threads, as every session of the package.
 # The makefiles are those that make has read, so an include added later comes along.
 FLOW_LIBRARY = $(sort $(MAKEFILE_LIST) design.json README.rst $(wildcard flow/*.tcl) $(wildcard constraints/*) \
-  $(wildcard tools/*) $(wildcard rtl/*) $(wildcard sim/*) $(wildcard eco/*) scripts/eco_layers.py)
+  $(wildcard tools/*) $(wildcard rtl/*) $(wildcard sim/*) $(wildcard eco/*) scripts/eco_layers.py \
+  $(wildcard ghz/*.json) $(wildcard ghz/rtl/*) tb/let_builder_tb.sv)
 FLOW_TEST = $(HANDOFF_WORK)/flow_test
+# The 1 GHz level's floorplan copies its pins from a routed DEF: in the copy, the package's own.
+ifeq ($(HANDOFF_LEVEL),$(GHZ))
+FLOW_TEST_PLACE := ghz-place
+FLOW_TEST_FLOORPLAN := ghz-floorplan
+FLOW_TEST_VARS = GHZ_DIR=$(abspath $(FLOW_TEST))/run GHZ_PINS_DEF=$(abspath $(HANDOFF_DIR))/layout/final.def
+else
+FLOW_TEST_PLACE := place
+FLOW_TEST_FLOORPLAN := synth floorplan
+FLOW_TEST_VARS = FLOW_DIR=$(abspath $(FLOW_TEST))/run
+endif
 handoff-flow:
 	@mkdir -p $(HANDOFF_DIR)/flow $(HANDOFF_DIR)/doc
 	@cp --parents $(FLOW_LIBRARY) $(HANDOFF_DIR)/flow/
 	cp doc/integration.rst doc/interface.rst $(HANDOFF_DIR)/doc/
 	@rm -rf $(FLOW_TEST) && mkdir -p $(FLOW_TEST) && cp -r $(HANDOFF_DIR)/flow $(FLOW_TEST)/library
 	@sed -i 's/^set_thread_count [0-9]*/set_thread_count 4/' $(FLOW_TEST)/library/flow/setup.tcl
-	@cd $(FLOW_TEST)/library && $(MAKE) --no-print-directory -n place FLOW_DIR=$(abspath $(FLOW_TEST))/run \
+	@cd $(FLOW_TEST)/library && $(MAKE) --no-print-directory -n $(FLOW_TEST_PLACE) $(FLOW_TEST_VARS) \
 	  > ../dry_run.log 2>&1 || { tail -20 ../dry_run.log; exit 1; }
 	@for script in tools/synth.tcl flow/floorplan.tcl flow/grid.tcl flow/place.tcl; do \
 	  grep -q "$$script" $(FLOW_TEST)/dry_run.log || { echo "FAIL: the dry run of the copied flow does not reach $$script"; exit 1; }; \
 	done
-	@cd $(FLOW_TEST)/library && $(HANDOFF_TIME) $(MAKE) --no-print-directory synth floorplan FLOW_DIR=$(abspath $(FLOW_TEST))/run SYNTH_THREADS=4 \
+	@cd $(FLOW_TEST)/library && $(HANDOFF_TIME) $(MAKE) --no-print-directory $(FLOW_TEST_FLOORPLAN) $(FLOW_TEST_VARS) SYNTH_THREADS=4 \
 	  > ../synth_floorplan.log 2>&1 || { tail -20 ../synth_floorplan.log; exit 1; }
 	@die=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $(HANDOFF_DIR)/layout/final.def | awk '{ printf "%.3f x %.3f", $$1 / 1000, $$2 / 1000 }'); \
 	grep -q "^floorplan: die um *$$die$$" $(FLOW_TEST)/synth_floorplan.log || { echo "FAIL: the copied flow's floorplan is not the die of the routed DEF ($$die um)"; exit 1; }; \
