@@ -1,7 +1,9 @@
 let_builder interface
 =====================
 
-This manual gives what is seen at the ports and registers of ``let_builder``. Formats of
+This manual gives what is seen at the ports and registers of ``let_builder``. Release 1.2, the
+1 GHz speed grade, has the ports, pins, budgets and registers of release 1.1; only the core
+clock's period differs. Formats of
 records, beats and flits, the opening test and the walk are given in the specification
 (*let_builder specification*, sections Formats, Opening test and Walk). ``LANES`` is 6.
 
@@ -15,7 +17,7 @@ ready, and the block's ready outputs come straight from registers.
 =========================  ===  ===========  ======  ===========================================
 port                       dir  width        clock   function
 =========================  ===  ===========  ======  ===========================================
-``core_clk``               in   1                    core clock, 850 MHz
+``core_clk``               in   1                    core clock, 850 MHz; 1 GHz in release 1.2
 ``core_rst_n``             in   1            core    core reset, active low, synchronous
 ``fabric_clk``             in   1                    fabric clock, 500 MHz, asynchronous to core
 ``fabric_rst_n``           in   1            fabric  fabric reset, active low, synchronous
@@ -160,8 +162,9 @@ flags without a core reset. A flag is recorded at the edge that ends the cycle i
 raised: a pass's flags at the edge that commits its end entry, ``credit_overflow`` at the edge
 that drops the credit.
 
-Software can't see the core's clear bit, and register reads are up to 40 core cycles (47 ns)
-old, so the clear is used with hold, as follows:
+Software can't see the core's clear bit, and register reads are up to 40 core cycles (47 ns,
+and 40 ns in release 1.2) old, so the clear is used with hold, as follows. The waits below hold
+for both speed grades.
 
 1. Write CONTROL with hold set (0x1), and read STATUS until bit 0 (pass in the walker or pack)
    reads zero, counting only reads issued 60 ns or more after the write.

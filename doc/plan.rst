@@ -13,7 +13,9 @@ The block also carries the chip's force-result bus from west to east through two
 stages, because the top level has no channel around the block.
 
 The block is one level, ``let_builder``, closed flat on ASAP7 at 850 MHz, with about 48,000
-placed instances and ten SRAM macros. The level is flat, so the sign-off command's timing is
+placed instances and ten SRAM macros. Release 1.1 changes one register behaviour by a metal-only
+ECO, and release 1.2 is a 1 GHz speed grade of release 1.1 (sections Release 1.1 and
+Release 1.2). The level is flat, so the sign-off command's timing is
 the flat timing of the block. Ports and registers are specified in the interface manual
 (*let_builder interface*).
 
@@ -296,8 +298,9 @@ clock        port            func                                               
 ``fabric``   ``fabric_clk``  2.0 ns (500 MHz), asynchronous, setup 60 ps, hold 10 ps    10 ns, synchronous with core
 ===========  ==============  =========================================================  ===================================
 
-The hold uncertainty of the fabric clock is not stated by the requirements and is taken as
-10 ps, as for the core clock. Timing uses 5% OCV at SS (0.63 V, 100 C) with maximum RC and at
+Release 1.2 runs the core clock at 1.000 ns (1 GHz) and keeps every other figure of the table
+(section Release 1.2). The hold uncertainty of the fabric clock is not stated by the
+requirements and is taken as 10 ps, as for the core clock. Timing uses 5% OCV at SS (0.63 V, 100 C) with maximum RC and at
 FF with minimum RC. Hold is checked at both.
 
 In ``shift`` both clock ports carry the tester's 100 MHz clock, ``scan_en`` is held high, and
@@ -564,6 +567,34 @@ The six ERRORS flops are clocked by leaf nets of the core tree with no clock gat
 so their new next state is taken at every edge.
 The sign-off configuration of the ECO holds the start database's placement, base layers, pins,
 outline, ports and clock tree frozen, and every layer from V4 up, the power grid included.
+
+Release 1.2
+-----------
+
+Release 1.2 is a faster bin of release 1.1 (level ``let_builder_1ghz``): the same function,
+CONTROL.clear holding ERRORS at zero included, closed with the core clock at 1,000 ps (1 GHz)
+at SS, 0.63 V, 100 C instead of 1,176 ps. Every other figure of section Clocks, resets and
+modes stands: the uncertainties, the 5% OCV, hold at FF, the fabric clock at 2,000 ps, the
+shift clock at 10 ns on eight balanced chains. The port budgets stay in picoseconds as the
+interface manual gives them, since they are the chip's wire and logic delays and do not
+shrink with the block's clock, so each port path has 176 ps less of the period. The crossing
+bound of section Crossings is one core period, 1,000 ps.
+
+The chip takes the faster block in the place of release 1.0: the outline (166.352 by
+249.528 um) and every pin stay where release 1.0 put them. The block is synthesized and laid
+out anew from release 1.1's RTL, with the same macros, regions, grid, spare cells, scan chains
+and clock tree rules, and its own database. The RTL is release 1.1's: timing closed without an
+RTL change (*let_builder layout*, section Release 1.2), so no pipeline stage was added, the
+walk's in-flight depth stays six and the bench figures keep their release 1.1 values.
+
+At exactly 1,000 ps the fabric clock is commensurate with the core clock: in the bench each
+fabric edge falls 129 ps before a core edge in every cycle, so a run would see one
+interleaving of the two domains only. At 1,176 ps the fabric edges walked across the core
+cycle. The bench runs that cross clocks (the three reset runs, ``crossing``, ``races``,
+``handshake`` and ``clear_errors``) therefore run the core at 0.998 ns, 0.2% off the period,
+which the bench's 1 ps time step applies exactly. Each fabric edge then falls 4 ps later in
+the core cycle than the one before, and every run sweeps the whole core cycle at least five
+times (*let_builder design review*, finding G-4). The other runs use 1,000 ps.
 
 Protocol models
 ---------------
