@@ -131,6 +131,31 @@ says otherwise. A record of each run that decided something is in this folder.
      - 0
      - 40,520
 
+   * - g1
+     - 32fe5a9, release 1.1 RTL at 1,000 ps, die sized by the 1.0 script
+     - routed, read by group, no sign-off
+     - 6
+     - 32,749
+     - 37,938 (placed)
+     - +14.0 (placed); +50.1 (routed, extracted)
+     - 0
+     - +8.9 (flow's estimate)
+     - not read
+     - not read
+     - 40,827 (outside the released die)
+   * - g2
+     - 32fe5a9, release 1.2 level, released outline and pins
+     - whole sign-off of let_builder_1ghz, PASS, every own check passed
+     - 6
+     - 32,739 (sign-off count)
+     - 42,136
+     - +50.3 (SS, routed, extracted)
+     - 0
+     - +8.9 (FF)
+     - not read
+     - 0
+     - 40,520
+
 Records
 -------
 
@@ -144,3 +169,5 @@ Records
 * *Release 1.0* (``release_1.0.rst``)
 * *e1: release 1.1 as a metal-only ECO* (``e1_clear_errors_eco.rst``)
 * *Release 1.1* (``release_1.1.rst``)
+* *g1: release 1.1 at 1,000 ps with the 1.0 flow* (``g1_read_at_1ghz.rst``)
+* *g2: release 1.2 at 1,000 ps in the released outline* (``g2_release_1.2.rst``)
