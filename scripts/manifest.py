@@ -124,6 +124,10 @@ def main():
         out.extend(f"  {line.strip()}" for line in lines
                    if line.startswith(("nets with", "layers with")) or re.match(r"^  [MV]\d+: ", line))
         out.append("")
+    elif args.level == "let_builder_1ghz":
+        out.append("release 1.2 is a new layout: every layer and mask is new, and the outline, the pins and the")
+        out.append("abstract LEF are those of release 1.0 (sign-off's frozen check against the routed 1.0 DEF).")
+        out.append("")
     elif args.level != "let_builder":
         sys.exit(f"FAIL: level {args.level} has no changes/layers.txt")
     out.append("checks:")
