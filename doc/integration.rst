@@ -302,6 +302,55 @@ value, the core insertion delays by at most 0.1 ps, and the SDC only in the name
 that serves as the reference pin of the port budgets, so the chip's timing closed on 1.0 stands,
 and the new models should still be loaded with the rest.
 
+Release 1.2
+-----------
+
+Release 1.2 (level ``let_builder_1ghz``) is the 1 GHz speed grade of release 1.1: the same
+function, ports, registers and budgets, closed with ``core_clk`` at 1,000 ps instead of
+1,176 ps. ``fabric_clk`` stays at 2,000 ps and the shift clock at 10 ns. The block goes in the
+place of release 1.0: the outline, every pin and the abstract LEF are those of release 1.0 (the
+1.2 LEF equals the 1.0 one but for its header line), as are the reserved M7 tracks, the M8 and
+M9 supply pins and the port budgets in picoseconds. ``make handoff
+HANDOFF_LEVEL=let_builder_1ghz`` builds the package in ``build/handoff-1ghz``. Figures below
+are from that package and from the layout of run g2.
+
+Inside the outline the layout is new: the block was synthesized and laid out again, so every
+mask changes, and a later metal-only change must start from the 1.2 database. The spare cells
+keep the same grid, kinds and names (section Spare cells), at the places that the 1.2 placement
+gave them.
+
+The chip must take again:
+
+==============================  ================================================================
+item                            release 1.2 against release 1.0
+==============================  ================================================================
+GDS, routed DEF, database,      new layout; every mask changes
+netlist, SPEF of each corner
+timing models at SS, TT, FF     new, made at 1,000 ps. Result bus at SS: west setup at most
+                                31.6 ps (29.0), hold at most 127.5 ps (131.4), east clock to
+                                output 340.0 to 449.5 ps (364.5 to 533.3); at FF: setup at most
+                                -22.9 ps (-10.1), hold at most 94.5 ps (97.2), clock to output
+                                199.3 to 247.6 ps (214.3 to 287.2)
+SDC of both modes               ``func`` with the core clock at 1,000 ps and the crossing bound
+                                of 1,000 ps
+core clock insertion            mean 216.1 ps at SS (221.0), 163.6 ps at TT (167.7), 134.7 ps
+                                at FF (138.5); min to max 203.0 to 226.1 ps at SS
+power                           76.7 mW at TT on the workload (64.9), 61.2 mW of it in the
+                                macros (51.7), with the macros' power scaled to 1 GHz
+static drop                     14.7 mV, 2.10% (12.5 mV, 1.78%), with ideal supplies on the
+                                M9 pins
+scan                            eight chains of 1,085 flops as before, on the same ports; the
+                                order of the flops along each chain is new, so test patterns
+                                must be made again
+==============================  ================================================================
+
+The chip keeps the block's place, its pin connections, its route guides over the reserved M7
+tracks, its supply connection at the M9 straps, the port budgets and the register map. The
+chip's own paths to and from the block see the same budgets; its clock tree must balance to the
+new insertion figures. The block's own skew is 35.7 ps at SS (run g2, the project's clock
+check). Software cannot tell release 1.2 from 1.1 or 1.0 by the register bank, as for release
+1.1: the chip's version record must name the release and speed grade.
+
 Views and their limits
 ----------------------
 
