@@ -16,7 +16,27 @@ Synthesis met the 1,000 ps clock by its own estimate with 32,749 cells (31,367 a
 5,729.5 um2 of cells, scan twins counted (5,584.0). The floorplan script then took the next die
 of the macro grid, 167.160 by 250.740 um, against the released 166.352 by 249.528 um, which
 the level may not do. Placed timing at SS was +14.0 ps before the clock tree; after the ECO
-stage the flow read +29.5 ps setup and +8.9 ps hold. SLVT was 6.6% of the placed instances.
+stage the flow read +29.5 ps setup and +8.9 ps hold. SLVT was 6.6% of the placed instances after placement and 5.1% (2,153 of 42,208) in the
+routed design, by the SLVT check's count by unit:
+
+=======================  ======================  ======================
+unit                     r08                     g1
+=======================  ======================  ======================
+lanes                    428 of 15,494 (2.8%)    801 of 16,877 (4.7%)
+pack                     171 of 8,962 (1.9%)     167 of 8,888 (1.9%)
+intake                   54 of 3,837 (1.4%)      137 of 3,657 (3.7%)
+result pipe              10 of 3,801 (0.3%)      9 of 3,650 (0.2%)
+store                    202 of 3,196 (6.3%)     145 of 3,044 (4.8%)
+walker                   47 of 1,886 (2.5%)      81 of 1,894 (4.3%)
+status                   110 of 1,045 (10.5%)    125 of 1,011 (12.4%)
+registers                9 of 745 (1.2%)         0 of 738 (0.0%)
+output port drivers      816 of 817 (99.9%)      683 of 817 (83.6%)
+clock tree, spare cells  0 of 906                0 of 931
+other cells              15 of 743               5 of 701
+=======================  ======================  ======================
+
+Power and static drop were not measured for g1: it had no sign-off run, since its die lies
+outside the released outline. Run g2 gives them for the level.
 
 ==============================  ===================  ===================  ====================================================
 group                           r08 setup SS /       g1 setup SS /        worst path in g1
