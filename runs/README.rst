@@ -171,3 +171,4 @@ Records
 * *Release 1.1* (``release_1.1.rst``)
 * *g1: release 1.1 at 1,000 ps with the 1.0 flow* (``g1_read_at_1ghz.rst``)
 * *g2: release 1.2 at 1,000 ps in the released outline* (``g2_release_1.2.rst``)
+* *Release 1.2* (``release_1.2.rst``)
