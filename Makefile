@@ -139,6 +139,7 @@ include eco/eco1.mk
 
 # release 1.2, the 1 GHz speed grade, built by the same stages from its own sources
 include ghz/ghz.mk
+include lp/lp.mk
 
 # sign-off of each level with the own checks on its layout; every step runs, and any failure
 # fails the target. make signoff signs off all three levels, one whole sign-off at a time.

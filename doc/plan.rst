@@ -537,6 +537,110 @@ must stay within 3% of the supply at the sign-off power corner (typical, 0.7 V, 
 each rail, with 3 mW for each 256x128 and 64x256 macro
 and 0.5 mW for the stack, at the workload's power.
 
+Clock gating
+~~~~~~~~~~~~
+
+From release 1.3 (level ``let_builder_lp``) the block's clocks are gated wherever a macro or a
+register group holds still. In release 1.1 the workload at TT takes 64.9 mW, of which 27.5 mW
+is the specification's fixed macro allowance and 24.2 mW the macros' Liberty power. Almost all
+of the latter is the energy of the macro clock pin at every edge (2.29 mW a macro at 850 MHz),
+whether or not ``ce_in`` is high, so only a gated macro clock recovers it. The release 1.3 goal
+is at most 45 mW on the same workload at TT, allowance included.
+
+Each gate is a kit ICG cell behind ``let_clock_gate``, instantiated in the RTL, with its test
+enable on ``scan_en`` so that every gate passes the clock in shift. The wrapper takes the load
+of its gated net (``LOAD_FF``) and picks ``ICGx2`` up to 30 fF and ``ICGx4`` above, where the
+tree builder buffers past the gate. A macro clock pin presents 25 fF and a flop clock pin
+0.45 fF. A gate's enable is the OR of every condition under which its registers can change:
+the load condition, the registers' own reset (the port reset included), and the clears
+listed in the table. The conditions stay in the registers' next-state logic as in release 1.1,
+so the gate only adds to them, and an enable that is stuck high changes nothing. A macro gate
+takes the signal that drives the macro's ``ce_in``, which stays on the pin.
+
+Duty below is the share of the workload's 3,784 core cycles (2,225 fabric cycles) after both
+resets in which the enable is high, from the RTL run of release 1.1 (``make lp-duty``). Power
+now is the sign-off power analysis of the routed release 1.1 on the workload at TT, summed
+over the group's instances (Liberty only, without the allowance). Expected power is an
+estimate made before the change: the clock energy scaled by the duty, plus 0.14 uW a gated
+flop (the measured rate of the intake's gated beat flops) and each macro's 0.13 mW leakage.
+
+Macros, one gate in front of each clock pin, placed beside the pin:
+
+=====================  ===================================  ======  =========  ========
+macro                  gate enable (drives ``ce_in``)       duty    now, mW    expected
+=====================  ===================================  ======  =========  ========
+record bank 0          ``record_enable[0]``, registered     38.8%   2.43       1.02
+payload bank 0         ``payload_enable[0]``, registered    38.9%   2.43       1.02
+record banks 1 to 3    ``record_enable[b]``, registered     0       2.42 each  0.13 each
+payload banks 1 to 3   ``payload_enable[b]``, registered    0       2.42 each  0.13 each
+peer queue             ``write | read`` of pack             2.8%    2.42       0.19
+stack                  ``memory_enable``, registered        1.8%    2.42       0.17
+=====================  ===================================  ======  =========  ========
+
+Bank 0 holds the first 256 nodes, and every tree of the workload has fewer, so banks 1 to 3
+stay idle there. A tree of more than 256 nodes enables the other banks exactly as often as
+their addresses are read or written, so the gating itself does not rest on the workload's
+trees. The record, payload and stack enables are registered, so each gate's enable has a
+whole cycle. The queue's enable is combinational from pack's arbitration and is timed to the
+gate's enable pin, which is stricter than the macro pin by the gate's own delay.
+
+Register groups that load under an enable in release 1.1:
+
+=========================  =====  ==========================================  ======  =======  ========
+group                      flops  gate enable                                 duty    now, mW  expected
+=========================  =====  ==========================================  ======  =======  ========
+store load: write data,    278    ``load_accept``, reset                      17.3%   0.31     0.09
+write index, count, state
+store record register      128    ``record_read_valid``                       21.6%   0.15     0.05
+pack result entry e        109    ``commit`` and tail = e                     1.0%    0.10     0.02
+(16 gates)                        
+pack stream output         259    ``queue_valid | bypass``                    49.2%   0.29     0.16
+stack top, depth, valid    27     push, pop, refill, ``failure``, reset       4.1%    0.03     0.01
+status snapshot            148    ``request`` and not ``acknowledge``         7.3%    0.15     0.03
+PASSES and ERRORS          38     ``pass_end_q``, ``pass_end``, overflow,     2.1%    0.04     0.01
+                                  ``clear``, reset
+NODES_TESTED               32     ``tested_q``, ``clear``, reset              21.6%   0.03     0.01
+FLITS_SENT                 32     ``flit_sent``, ``clear``, reset             49.3%   0.03     0.02
+ISSUE_STALLS               32     ``stalled_q``, ``clear``, reset             0       0.03     0.01
+bank copies (fabric)       148    ``request & acknowledge``,                  12.5%   0.09     0.03
+                                  ``core_in_reset``, reset
+=========================  =====  ==========================================  ======  =======  ========
+
+The stack's gate opens on ``failure`` too, because a failed pass clears the stack while
+neither push, pop nor refill is high, and the next pass must start with it empty. The counters'
+and ERRORS' gates open on ``clear``, because software can clear an idle block. The bank's
+copies open while the core is in reset, so that they read zero then.
+
+Free-running groups load at every edge in release 1.1. Gated, they hold while their valid bit
+is low, so they differ from release 1.1 in those cycles, and nothing reads them then:
+
+=================  =====  =====================  ======  =======  ========
+group              flops  gate enable            duty    now, mW  expected
+=================  =====  =====================  ======  =======  ========
+lane distance      6x48   walker ``valid[3]``    21.4%   0.36     0.12
+lane squares       6x159  walker ``valid[4]``    21.3%   1.03     0.35
+lane sums          6x68   walker ``valid[5]``    21.1%   0.45     0.15
+=================  =====  =====================  ======  =======  ========
+
+A lane's distance register is pipeline stage 4, beside the walker's ``center[4]``, its
+squares are stage 5 and its sums stage 6. Each stage is read only by the next, and the open
+bit (stage 7, left ungated) is read only behind ``valid[7]``: in the descent, item and
+failure decode and in the result entry's kinds, which pack takes only with ``commit``. A stage
+loads at every edge at which the stage before it holds a valid node, so wherever a valid bit
+is high the stage holds what release 1.1 holds. There is one gate for each stage of each lane,
+18 in all, placed with the lane.
+
+Left ungated: the walker's node pipeline (about 530 flops, 0.55 mW, seven stages read by the
+stack, the result entries and the failure decode), pack's path registers and flit (about 450
+flops, 0.50 mW, valid half the time), the address registers of the store and the stack, pack's
+pointers and credits, and the groups of under 25 flops. Together they would save an estimated
+0.7 mW, and each stage gated would be one more difference from release 1.1 in the equivalence
+proof. The result pipe and the intake's beat registers have been gated since release 1.0.
+
+The sum of the expected figures is about 12 mW of Liberty power, which with the allowance
+gives about 40 mW against the goal of 45. The clock network (2.7 mW now) shrinks with the
+gated leaves, and the 54 new gates add about 0.3 mW.
+
 Release 1.1
 -----------
 
@@ -595,6 +699,33 @@ cycle. The bench runs that cross clocks (the three reset runs, ``crossing``, ``r
 which the bench's 1 ps time step applies exactly. Each fabric edge then falls 4 ps later in
 the core cycle than the one before, and every run sweeps the whole core cycle at least five
 times (*let_builder design review*, finding G-4). The other runs use 1,000 ps.
+
+Release 1.3
+-----------
+
+Release 1.3 (level ``let_builder_lp``) is the power-recovery release of the 850 MHz product:
+release 1.1's function, CONTROL.clear holding ERRORS at zero included, with the core clock at
+1,176 ps and every limit of release 1.0, and the clocks of the macros and of the register
+groups that hold still gated as section `Clock gating`_ plans. Its goal is a workload power
+of at most 45 mW at TT, the macro allowance included. The chip takes the block in the place
+of release 1.1, so the outline (166.352 by 249.528 um) and every pin stay where release 1.0
+put them. ``LANES`` stays 6, with all ten macros and every unit.
+
+Every port behaves as in release 1.1, cycle for cycle, and so does every register that loads
+under an enable in release 1.1. The free-running registers of the lanes may hold while their
+valid bit is low. The bench is release 1.1's, with its twelve runs, and the workload's cycle
+count and throughput figures must equal release 1.1's, since a changed count would mean that a
+gate changed behaviour. A bound checker of the gates runs beside it over every bench run
+(``make check-gates``): each gated clock must pulse in exactly the cycles that an independent
+source gives (for a macro, the access that the unit issued one cycle earlier), and read data
+from a gated macro must be taken only behind its read-valid bit.
+
+The 1.3 sources are release 1.1's (the 1.0 RTL and bench with the patches of ``eco/``) and
+the patch series ``lp/rtl``, applied in that order to a copy in ``build/lp/src``. They live in
+a folder of their own because ``rtl/`` is the frozen 1.0 RTL, ``eco/eco1.mk`` applies every
+patch in ``eco/`` to build release 1.1, and ``ghz/`` builds release 1.2. The layout runs the
+stages of release 1.0 with the released die, core width and pins, as release 1.2 does, and its
+own database in ``build/lp/flow``.
 
 Protocol models
 ---------------
