@@ -39,3 +39,56 @@ lp-duty: eco1-sources lp-sources
 	@paste $(LP_DIR)/duty/eco.txt $(LP_DIR)/duty/lp.txt \
 	  | awk '{ printf "%-22s %8s %8s%s\n", $$1, $$2, $$4, ($$1 == $$3 && $$2 == $$4) ? "" : "  differs" }' > $(LP_DIR)/duty/duty.txt
 	@cat $(LP_DIR)/duty/duty.txt
+
+# The stages of the Makefile, run on the 1.3 sources in a folder of their own. The chip takes the
+# gated block in the place of release 1.1, so the floorplan keeps the released die and core
+# width, and copies every signal pin from the routed 1.0 layout.
+LP_PINS_DEF ?= $(FLOW_DIR)/final.def
+LP_FLOOR := FLOORPLAN_DIE_WIDTH=166.352 FLOORPLAN_CORE_WIDTH=163.836 FLOORPLAN_MAX_UTILIZATION=0.48
+# make is named in each recipe itself, so that a dry run (make -n) descends into the stages
+LP_ARGS = --no-print-directory FLOW_DIR=$(LP_FLOW) RTL_FILES="$(LP_RTL_FILES)" FLOORPLAN_PINS=$(LP_PINS_DEF)
+
+.PHONY: lp-synth lp-floorplan lp-place lp-cts lp-route lp lp-gds
+lp-synth: lp-sources
+	$(LP_FLOOR) $(MAKE) $(LP_ARGS) synth
+lp-floorplan: lp-sources $(LP_PINS_DEF)
+	$(LP_FLOOR) $(MAKE) $(LP_ARGS) floorplan
+lp-place: lp-sources $(LP_PINS_DEF)
+	$(LP_FLOOR) $(MAKE) $(LP_ARGS) place
+lp-cts: lp-sources $(LP_PINS_DEF)
+	$(LP_FLOOR) $(MAKE) $(LP_ARGS) cts
+lp-route: lp-sources $(LP_PINS_DEF)
+	$(LP_FLOOR) $(MAKE) $(LP_ARGS) route
+lp: lp-sources $(LP_PINS_DEF)
+	$(LP_FLOOR) $(MAKE) $(LP_ARGS) eco
+lp-gds: lp-sources $(LP_PINS_DEF)
+	$(LP_FLOOR) $(MAKE) $(LP_ARGS) $(LP_FLOW)/final.gds
+
+# the project's own checks on the 1.3 layout: the checks of 1.0 with the 1.3 sources, the
+# floorplan check on its floorplan and placement, and the equivalence of its placed and final
+# netlists with the 1.3 rtl
+LP_CHECKS := $(LP_DIR)/checks
+LP_CHECK_ARGS = $(LP_ARGS) CHECK_DEF=$(LP_FLOW)/final.def CHECKS_DIR=$(LP_CHECKS)
+.PHONY: lp-checks lp-equiv lp-paths
+lp-checks: lp-sources
+	@failed=""; \
+	$(LP_FLOOR) $(MAKE) $(LP_CHECK_ARGS) -k checks || failed="$$failed checks"; \
+	$(LP_FLOOR) $(MAKE) $(LP_ARGS) check-floorplan || failed="$$failed check-floorplan"; \
+	$(MAKE) --no-print-directory lp-equiv || failed="$$failed lp-equiv"; \
+	if [ -n "$$failed" ]; then echo "lp-checks: failed:$$failed"; exit 1; fi
+
+lp-equiv: lp-sources
+	@failed=""; for stage in place final; do \
+	  $(LP_FLOOR) $(MAKE) $(LP_ARGS) equiv EQUIV_NETLIST=$(LP_FLOW)/$$stage.v EQUIV_DIR=$(realpath build)/lp/equiv_$$stage \
+	    > $(LP_DIR)/equiv_$$stage.log 2>&1 || failed="$$failed $$stage"; \
+	  echo "$$stage netlist: $$(grep -E $(EQUIV_VERDICT) $(LP_DIR)/equiv_$$stage.log || echo "no verdict, see $(LP_DIR)/equiv_$$stage.log")"; \
+	done; if [ -n "$$failed" ]; then echo "lp-equiv: failed:$$failed"; exit 1; fi
+
+lp-paths: lp-sources
+	$(LP_FLOOR) $(MAKE) $(LP_CHECK_ARGS) paths
+
+# routed picture of the 1.3 level, made as the 1.0 one is
+.PHONY: lp-picture
+lp-picture: doc/images/routed_lp.png
+doc/images/routed_lp.png: $(LP_FLOW)/final.def flow/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LP_FLOW)/final.def PICTURE_PNG=$@ openroad -exit -no_init -no_splash flow/routed_picture.tcl
