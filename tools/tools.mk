@@ -44,6 +44,14 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 endef
 
+# release 1.3 against the 1.1 rtl: a kit clock gate of the netlist may stand for the enable of
+# the registers behind it, and registers are free, so that the lane stages, which hold in 1.3
+# where they load in 1.1, are judged only by what reaches the ports
+define equiv_job_gates
+$(equiv_job)
+clock_gates: as_enables
+endef
+
 # the equivalence tool's verdict line
 EQUIV_VERDICT := 'Verdict: '
 
