@@ -140,6 +140,7 @@ include eco/eco1.mk
 # release 1.2, the 1 GHz speed grade, built by the same stages from its own sources
 include ghz/ghz.mk
 include lp/lp.mk
+include lp/gates.mk
 
 # sign-off of each level with the own checks on its layout; every step runs, and any failure
 # fails the target. make signoff signs off all three levels, one whole sign-off at a time.
@@ -224,6 +225,9 @@ include scripts/checks.mk
 # lane-index checks over the bench runs
 include tb/index.mk
 include scripts/handoff.mk
+
+# idle power of a routed level, the project's own estimate
+include scripts/idle.mk
 
 # continuous integration: every step runs, and the last line counts them
 CI_STEPS := model-test bench-signoff eco1-bench ghz-bench place check-floorplan check-floorplan-bad equiv early

@@ -92,3 +92,16 @@ lp-paths: lp-sources
 lp-picture: doc/images/routed_lp.png
 doc/images/routed_lp.png: $(LP_FLOW)/final.def flow/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LP_FLOW)/final.def PICTURE_PNG=$@ openroad -exit -no_init -no_splash flow/routed_picture.tcl
+
+# the 1.3 final netlist against the 1.1 rtl, with the clock gates taken as enables
+export equiv_job_gates
+LP_EQUIV_OLD := $(realpath build)/lp/equiv_eco1
+.PHONY: lp-equiv-eco1
+lp-equiv-eco1: eco1-sources $(LP_FLOW)/final.def
+	rm -rf $(LP_EQUIV_OLD) && mkdir -p $(LP_EQUIV_OLD)/in
+	$(EQUIV_REF) $(LP_EQUIV_OLD)/in/ref.v $(foreach lib,$(SLOW_LIB_FILES) $(MACRO_LIBS),--lib $(lib)) $(ECO1_RTL_FILES)
+	sed -e 's/^\(\s*\)output \(\[7:0\] \)\?scan_out;/\1wire \2scan_out;/' -e '/^module $(TOP)/,/);/{/^\s*scan_out,\s*$$/d;s/,\s*scan_out\s*);/);/}' \
+	  $(LP_FLOW)/final.v > $(LP_EQUIV_OLD)/in/net.v
+	cp -r $(LP_FLOW)/stages $(LP_EQUIV_OLD)/in/stages
+	printf '%s\n' "$$equiv_job_gates" > $(LP_EQUIV_OLD)/job.yaml
+	cd $(LP_EQUIV_OLD) && $(EQUIV_RUN) job.yaml
