@@ -143,8 +143,8 @@ include lp/lp.mk
 include lp/gates.mk
 
 # sign-off of each level with the own checks on its layout; every step runs, and any failure
-# fails the target. make signoff signs off all three levels, one whole sign-off at a time.
-SIGNOFF_LEVELS := let_builder let_builder_eco1 let_builder_1ghz
+# fails the target. make signoff signs off all four levels, one whole sign-off at a time.
+SIGNOFF_LEVELS := let_builder let_builder_eco1 let_builder_1ghz let_builder_lp
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff-let_builder: $(FLOW_DIR)/final.gds
 	@failed=""; \
@@ -165,12 +165,20 @@ signoff-let_builder_1ghz: $(FLOW_DIR)/final.def
 	$(MAKE) --no-print-directory -k ghz-checks || failed="$$failed ghz-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff-let_builder_1ghz: failed:$$failed"; exit 1; fi
 
+signoff-let_builder_lp: $(FLOW_DIR)/final.def
+	@$(MAKE) --no-print-directory lp-gds
+	@failed=""; \
+	signoff run signoff/let_builder_lp.toml --out build/signoff-lp $(SIGNOFF_FLAGS) || failed="$$failed let_builder_lp"; \
+	$(MAKE) --no-print-directory -k lp-checks || failed="$$failed lp-checks"; \
+	$(MAKE) --no-print-directory lp-idle || failed="$$failed lp-idle"; \
+	if [ -n "$$failed" ]; then echo "signoff-let_builder_lp: failed:$$failed"; exit 1; fi
+
 signoff:
 	@failed=""; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: the three levels and their checks passed"
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: the four levels and their checks passed"
 
 signoff-slack: $(FLOW_DIR)/final.def
 	signoff run signoff/let_builder.toml --only slack,electrical --out build/signoff-slack
@@ -230,8 +238,8 @@ include scripts/handoff.mk
 include scripts/idle.mk
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := model-test bench-signoff eco1-bench ghz-bench place check-floorplan check-floorplan-bad equiv early
-.PHONY: ci model-test bench-signoff eco1-bench ghz-bench $(addprefix ci-,$(CI_STEPS))
+CI_STEPS := model-test bench-signoff eco1-bench ghz-bench lp-bench check-gates check-gates-bad place check-floorplan check-floorplan-bad equiv early
+.PHONY: ci model-test bench-signoff eco1-bench ghz-bench lp-bench $(addprefix ci-,$(CI_STEPS))
 
 model-test:
 	python3 model/test_model.py
@@ -246,6 +254,10 @@ eco1-bench: eco1-sources
 # the release 1.2 bench on the 1.2 rtl
 ghz-bench: ghz-sources
 	signoff run signoff/let_builder_1ghz.toml --only lock,design,bench --out build/signoff-ghz-bench
+
+# the release 1.3 bench on the gated rtl
+lp-bench: lp-sources
+	signoff run signoff/let_builder_lp.toml --only lock,design,bench --out build/signoff-lp-bench
 
 ci:
 	@passed=0; failed=0; failures=""; \

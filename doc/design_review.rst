@@ -476,6 +476,84 @@ within 2 ps. At 1,000 ps the phase would be 871 ps in
 every cycle, and at 1,176 ps it steps by 824 ps a fabric cycle. The other five runs take the
 1,000 ps that sign-off appends.
 
+Release 1.3 plan review
+-----------------------
+
+The plan of the power-recovery level (release 1.1's function at 1,176 ps, macro and register
+clocks gated, every limit as released, workload power at most 45 mW at TT, the bench locked)
+was read by one reader against the RTL, the bench and the released power report. From the
+released workload's activity, record and payload bank 0 are enabled in about 39% of cycles,
+the queue in 3.6%, the stack in 1.8% and the other six macros never, and the macro clock pins
+take 22.9 mW of the 24.2 mW of Liberty macro power, so gating the ten macro clocks alone gives
+about 43.9 mW. The queue's combinational enable at a gate, insertion, hold at the macro
+inputs, start-up of the gate latches from reset flops, the qualified crossing with a gate, the
+scan enable on the gates, padding, spares and the drop were found sound. The five findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P-1
+     - A gate enabled only by its group's load condition and the domain reset misses the other
+       clears. A malformed pass fails with the stack full while neither push, pop nor refill is
+       high, so the stack keeps its entries and the next pass streams foreign nodes. An idle
+       CONTROL.clear opens no counter gate, so PASSES and ERRORS keep their values. A long core
+       reset leaves the bank's copies unclocked, so PASSES reads its old count in reset.
+     - high
+     - every gate's enable is the OR of every condition under which its registers change
+       (load, own and port resets, ``failure`` for the stack, ``clear`` for the counters and
+       ERRORS, ``core_in_reset`` for the bank's copies), and the conditions stay in the
+       registers' next state (specification, section Clock gating)
+     - the bench's reset runs, ``malformed`` and ``clear_errors`` on the 1.3 RTL and on its
+       netlists (sign-off bench and gate-level runs); ``make check-gates``, whose stack,
+       counter and copy checks require a pulse wherever those registers must change
+   * - P-2
+     - The planned gate checks need signals inside the design, which the sign-off bench may not
+       reach, and the bench already has its twelve runs. A check that compares a gate's output
+       with its own enable passes when a mutant sticks the enable's decode on. The model's X on
+       an idle macro never shows in the two-state bench simulator.
+     - high
+     - a bound checker with its own make target, as the lane-index checker has, whose expected
+       pulses come from other signals (an issue, payload read or load beat to the bank one
+       cycle earlier, a queue pointer that advances, the stack's depth), and which takes read
+       data from a gated macro only behind a read pulse at its pin one edge earlier
+     - ``make check-gates`` over the twelve bench runs, ``make check-gates-bad`` (record bank
+       1's gate forced open fails), ``make check-gates-survivors`` (the three gate enables that
+       the mutant check left stuck open fail)
+   * - P-3
+     - The lane stages, the walker's node pipeline, pack's path registers and the address
+       registers load at every edge in release 1.1. Gated by their valid bit they hold instead,
+       so a rule of "every register, cycle for cycle" fails, and so does a register-by-register
+       proof against release 1.1.
+     - medium
+     - only the lane stages are gated among the free-running groups, each by the walker's valid
+       bit of the stage before, and the specification states why nothing reads them while it is
+       low. The rule is every port, and every register that loads under an enable in release 1.1
+     - the locked bench's twelve runs with release 1.1's workload figures; the equivalence of
+       the 1.3 netlist with the 1.1 RTL, with the gates taken as enables (``make
+       lp-equiv-eco1``), which the tool cannot decide at the macros (see the level's record)
+   * - P-4
+     - Idle power over a quiet microsecond has no stimulus: the workload run keeps the result
+       bus busy to its end, the longest quiet wait of any run is about 0.35 us, and the bench
+       may not gain a thirteenth run.
+     - low
+     - an idle simulation of the final netlist of the project's own (reset, then 1,000 quiet
+       core cycles), with the timing tool's power report on that activity at TT; an estimate,
+       not a goal
+     - ``make idle-power`` on release 1.1 and 1.3, in the level's record; ``make
+       idle-power-bad`` (a wrong scope annotates nothing and fails)
+   * - P-5
+     - The level's configuration includes a locked limits file that the lock did not hold, so
+       every run of the level would stop with an error.
+     - high
+     - ``signoff/let_builder_lp.limits.toml`` copied from the lock and committed on its own
+     - ``signoff validate`` and the lock check of every run of the level, CI's included
+
 Surviving mutants
 -----------------
 

@@ -19,10 +19,13 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list [concat $leaf_buffe
 
 # A clock gate and the root buffer of its tree can stand in one routing cell, and the global
 # router then gives their link no guide on M5 to M7. Such a buffer moves 2 um from its gate,
-# towards its own loads, before the trunks get their rule.
+# towards its own loads, before the trunks get their rule. With CLOCK_MOVE_BUFFERS set, a tree
+# buffer that drives one other buffer alone is taken as such a gate too, since release 1.3's
+# tree placed two such pairs side by side.
 source flow/clock_nets.tcl
 set apart 2000
 set moved 0
+set move_buffers [expr {[info exists ::env(CLOCK_MOVE_BUFFERS)] && $::env(CLOCK_MOVE_BUFFERS)}]
 foreach name [upper_clock_nets] {
   set net [$block findNet $name]
   set gate ""
@@ -30,8 +33,10 @@ foreach name [upper_clock_nets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set gate [$iterm getInst] } else { lappend loads [$iterm getInst] }
   }
-  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || [llength $loads] != 1} continue
+  if {$gate eq "" || [llength $loads] != 1} continue
   set buffer [lindex $loads 0]
+  set driver [[$gate getMaster] getName]
+  if {![string match ICG* $driver] && !($move_buffers && [string match BUF* $driver] && [$buffer findITerm Y] ne "NULL")} continue
   lassign [$gate getLocation] gate_x gate_y
   lassign [$buffer getLocation] buffer_x buffer_y
   if {hypot($buffer_x - $gate_x, $buffer_y - $gate_y) >= $apart} continue

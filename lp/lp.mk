@@ -44,7 +44,7 @@ lp-duty: eco1-sources lp-sources
 # gated block in the place of release 1.1, so the floorplan keeps the released die and core
 # width, and copies every signal pin from the routed 1.0 layout.
 LP_PINS_DEF ?= $(FLOW_DIR)/final.def
-LP_FLOOR := FLOORPLAN_DIE_WIDTH=166.352 FLOORPLAN_CORE_WIDTH=163.836 FLOORPLAN_MAX_UTILIZATION=0.48
+LP_FLOOR := FLOORPLAN_DIE_WIDTH=166.352 FLOORPLAN_CORE_WIDTH=163.836 FLOORPLAN_MAX_UTILIZATION=0.48 CLOCK_MOVE_BUFFERS=1
 # make is named in each recipe itself, so that a dry run (make -n) descends into the stages
 LP_ARGS = --no-print-directory FLOW_DIR=$(LP_FLOW) RTL_FILES="$(LP_RTL_FILES)" FLOORPLAN_PINS=$(LP_PINS_DEF)
 
@@ -75,6 +75,9 @@ lp-checks: lp-sources
 	$(LP_FLOOR) $(MAKE) $(LP_CHECK_ARGS) -k checks || failed="$$failed checks"; \
 	$(LP_FLOOR) $(MAKE) $(LP_ARGS) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory lp-equiv || failed="$$failed lp-equiv"; \
+	for check in check-gates check-gates-bad check-gates-survivors; do \
+	  $(MAKE) --no-print-directory $$check > $(LP_DIR)/$$check.log 2>&1 || failed="$$failed $$check"; tail -1 $(LP_DIR)/$$check.log; \
+	done; \
 	if [ -n "$$failed" ]; then echo "lp-checks: failed:$$failed"; exit 1; fi
 
 lp-equiv: lp-sources
@@ -105,3 +108,10 @@ lp-equiv-eco1: eco1-sources $(LP_FLOW)/final.def
 	cp -r $(LP_FLOW)/stages $(LP_EQUIV_OLD)/in/stages
 	printf '%s\n' "$$equiv_job_gates" > $(LP_EQUIV_OLD)/job.yaml
 	cd $(LP_EQUIV_OLD) && $(EQUIV_RUN) job.yaml
+
+# idle power of release 1.1 and of release 1.3, the project's own estimate
+.PHONY: lp-idle
+lp-idle:
+	@$(MAKE) --no-print-directory idle-power IDLE_DIR=build/idle/eco1
+	@$(MAKE) --no-print-directory idle-power IDLE_NETLIST=$(LP_FLOW)/final.v IDLE_DEF=$(LP_FLOW)/final.def \
+	  IDLE_LIMITS=signoff/let_builder_lp.limits.toml IDLE_DIR=build/idle/lp

@@ -71,6 +71,7 @@ set groups [list \
   "result bus registers" [list -to [get_cells -quiet u_result*]] \
   "input ports" [list -from [all_inputs -no_clocks]] \
   "output ports" [list -to [all_outputs]] \
+  "clock gate enables" [list -to [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"] -filter "direction == input && name == ENA"]] \
 ]
 puts $report "# worst path of each group"
 foreach {group filter} $groups {
