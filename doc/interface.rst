@@ -3,7 +3,8 @@ let_builder interface
 
 This manual gives what is seen at the ports and registers of ``let_builder``. Release 1.2, the
 1 GHz speed grade, has the ports, pins, budgets and registers of release 1.1; only the core
-clock's period differs. Formats of
+clock's period differs. Release 1.3, the clock-gated 850 MHz block, has the ports, pins,
+budgets, registers and cycle timing of release 1.1 exactly; only its power differs. Formats of
 records, beats and flits, the opening test and the walk are given in the specification
 (*let_builder specification*, sections Formats, Opening test and Walk). ``LANES`` is 6.
 

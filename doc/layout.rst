@@ -434,6 +434,39 @@ No group is within 5% of the period of a miss at sign-off (+50.3 ps setup, +8.9 
 neither reserve fix is applied and the 1.2 RTL is release 1.1's. The whole sign-off and the own
 checks of g2 are in its record (*g2: release 1.2 at 1,000 ps*).
 
+Release 1.3: clock gating
+-------------------------
+
+Level ``let_builder_lp`` is release 1.1's function at 1,176 ps with the clocks of the ten macros
+and of the register groups that hold still gated, as the specification plans (*let_builder
+specification*, section Clock gating), in the outline and with the pins of release 1.0. ``make
+lp-gds`` builds it with the stages of 1.0 in ``build/lp/flow``, from the 1.3 sources (release
+1.1's two patches and the series ``lp/rtl/*.patch`` applied to a copy in ``build/lp/src``), with
+the released die, core width and pins as release 1.2 has them.
+
+The RTL instantiates 54 new clock gates: one in each SRAM wrapper in front of the macro's clock
+pin, 21 on register groups with an enable and 18 on the lane stages. Synthesis keeps them, so
+the netlist has 74 gates of the design and 27 spare ``ICGx1``. The tree builder sizes each gate
+by its load, as it did the 20 gates of 1.0: in run lp3 42 of them became ``ICGx8DC``, the ten
+macro gates among them, and the rest ``ICGx2`` to ``ICGx6p67DC``. The placer puts each macro
+gate beside its macro's clock pin on the west edge, 1.2 to 6.0 um from the pin, outside the
+1.08 um halo.
+
+Three changes came out of the runs (records lp1 to lp3):
+
+* The result entries are registers of a block of their own in each entry's gate block. Written
+  into one array from sixteen blocks, they were read by the sign-off's RTL check as a memory
+  that no Liberty file holds (run lp1).
+* The clock stage moves a tree buffer 2 um away from the one buffer that it drives, as it moves
+  a gate's root buffer (``CLOCK_MOVE_BUFFERS``, set for this level only, so that 1.0 and 1.2
+  rebuild unchanged). In run lp2 two such pairs stood side by side, the router joined them on
+  M2, and rule (a) failed on two nets above the leaf level.
+* The flow itself needed no other change: the tree builder balanced the gated branches with the
+  macro pins behind their gates, and repair met setup and hold at SS and FF in both modes.
+
+The gated registers and macros leave the tree with more, smaller branches: 489 tree buffers
+against 317 in release 1.1, and 101 clock gates against 47 (the spares included).
+
 GDS and views
 -------------
 

@@ -62,3 +62,24 @@ let_builder_eco1,setup_slack_ns,0.073458
 let_builder_eco1,synth_cells,31313
 let_builder_eco1,timed_endpoints,39110
 let_builder_eco1,wire_length_um,444073
+let_builder_lp,bench_descent_cycles,7
+let_builder_lp,bench_sibling_stall_cycles,0
+let_builder_lp,bench_stream_gap_cycles,1
+let_builder_lp,bench_workload_cycles,3618
+let_builder_lp,bench_workload_end_ns,4292
+let_builder_lp,bench_workload_flits_sent,1862
+let_builder_lp,bench_workload_nodes_tested,816
+let_builder_lp,bench_workload_start_ns,36
+let_builder_lp,cell_area_um2,6290.92
+let_builder_lp,core_area_um2,40519.9
+let_builder_lp,die_area_um2,41509.5
+let_builder_lp,excepted_endpoints,324
+let_builder_lp,exceptions,6
+let_builder_lp,hold_slack_ns,0.010584
+let_builder_lp,max_delays_ns,1.176
+let_builder_lp,period_ns,1.176
+let_builder_lp,power_mw,39.2509
+let_builder_lp,setup_slack_ns,0.05794
+let_builder_lp,synth_cells,31263
+let_builder_lp,timed_endpoints,39218
+let_builder_lp,wire_length_um,448519

@@ -15,6 +15,10 @@ HANDOFF_FLOW := $(GHZ_FLOW)
 HANDOFF_DB := $(GHZ_FLOW)/eco.odb
 # the views and the insertion report read the constraints of the 1 GHz level
 FUNC_SDC := $(GHZ_SDC)
+else ifeq ($(HANDOFF_LEVEL),$(LP))
+HANDOFF_DIR := build/handoff-lp
+HANDOFF_FLOW := $(LP_FLOW)
+HANDOFF_DB := $(LP_FLOW)/eco.odb
 else
 $(error unknown HANDOFF_LEVEL $(HANDOFF_LEVEL))
 endif
@@ -137,13 +141,18 @@ handoff-rules:
 # The makefiles are those that make has read, so an include added later comes along.
 FLOW_LIBRARY = $(sort $(MAKEFILE_LIST) design.json README.rst $(wildcard flow/*.tcl) $(wildcard constraints/*) \
   $(wildcard tools/*) $(wildcard rtl/*) $(wildcard sim/*) $(wildcard eco/*) scripts/eco_layers.py \
-  $(wildcard ghz/*.json) $(wildcard ghz/rtl/*) tb/let_builder_tb.sv)
+  $(wildcard ghz/*.json) $(wildcard ghz/rtl/*) $(wildcard lp/*.json) $(wildcard lp/*.sv) $(wildcard lp/rtl/*) \
+  tb/let_builder_tb.sv)
 FLOW_TEST = $(HANDOFF_WORK)/flow_test
 # The 1 GHz level's floorplan copies its pins from a routed DEF: in the copy, the package's own.
 ifeq ($(HANDOFF_LEVEL),$(GHZ))
 FLOW_TEST_PLACE := ghz-place
 FLOW_TEST_FLOORPLAN := ghz-floorplan
 FLOW_TEST_VARS = GHZ_DIR=$(abspath $(FLOW_TEST))/run GHZ_PINS_DEF=$(abspath $(HANDOFF_DIR))/layout/final.def
+else ifeq ($(HANDOFF_LEVEL),$(LP))
+FLOW_TEST_PLACE := lp-place
+FLOW_TEST_FLOORPLAN := lp-floorplan
+FLOW_TEST_VARS = LP_DIR=$(abspath $(FLOW_TEST))/run LP_PINS_DEF=$(abspath $(HANDOFF_DIR))/layout/final.def
 else
 FLOW_TEST_PLACE := place
 FLOW_TEST_FLOORPLAN := synth floorplan

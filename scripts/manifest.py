@@ -128,6 +128,10 @@ def main():
         out.append("release 1.2 is a new layout: every layer and mask is new, and the outline, the pins and the")
         out.append("abstract LEF are those of release 1.0 (sign-off's frozen check against the routed 1.0 DEF).")
         out.append("")
+    elif args.level == "let_builder_lp":
+        out.append("release 1.3 is a new layout: every layer and mask is new, and the outline, the pins and the")
+        out.append("abstract LEF are those of release 1.0 (sign-off's frozen check against the routed 1.0 DEF).")
+        out.append("")
     elif args.level != "let_builder":
         sys.exit(f"FAIL: level {args.level} has no changes/layers.txt")
     out.append("checks:")
