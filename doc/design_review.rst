@@ -602,6 +602,41 @@ against the specification. None changes a port in any sequence that the specific
        core resets of 6 core cycles or fewer
      - Murphi status model, ``handshake``, ``crossing``
 
+Release 1.3 survivors. On the 1.3 RTL the mutant check chose and ran another set of mutants
+(run lp3: 28 of 30, 18 of 20 in control). Two survivors are M-12 and M-97 above, as mutants 12
+and 100. The other two:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M-10
+     - Mutant: the reset term of the FLITS_SENT gate's enable stuck at one, so the gate passes
+       every edge.
+     - low
+     - none needed in the design: the counter's next state keeps its own event, reset and clear,
+       so an open gate changes no register and no port (specification, section Clock gating).
+       The sign-off bench cannot see inside the design, so the gate checker does
+     - ``make check-gates-survivors``: the gate forced open fails the checker with 661 pulses
+       where none is due, while the bench passes; the same for the copy and stack gates
+       (survivors 105 and 107 of run lp1)
+   * - M-92
+     - Mutant: bit 12 of NODES_TESTED stuck at zero.
+     - medium
+     - a test outside the sign-off bench, which is locked and has no room for another run. The
+       bench reads NODES_TESTED around single passes, and the passes that it reads test at most
+       816 nodes, so bit 12 is never read while set. The counter checker bound into the status
+       unit compares each counter at every edge with the count of its own events since the last
+       reset or clear
+     - ``make check-counters`` (12 runs, NODES_TESTED up to 9,390 in ``opening``) and ``make
+       check-counters-bad``, which applies the mutant to a copy: the checker fails at 4,096 while
+       the bench passes
+
 Unknown values
 --------------
 

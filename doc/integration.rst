@@ -393,3 +393,57 @@ The views have these limits:
   below the 8 ps hold margin to which the block's clock stage repairs, and pessimism to 25 ps, about one hold
   buffer at SS, which is all that it can cost the chip.
 * M1 to M6 are blocked over the whole die, so the chip cannot route over the block below M7.
+
+Release 1.3
+-----------
+
+Release 1.3 (level ``let_builder_lp``) is release 1.1 with its clocks gated: the same function,
+ports, registers, budgets and cycle timing at 850 MHz, with clock gates in front of the ten
+macro clock pins, on the register groups that hold still and on the lane stages. The block goes
+in the place of release 1.1: the outline, every pin and the reserved M7 tracks are those of
+release 1.0, as in release 1.2 (sign-off's frozen check against the routed 1.0 DEF), and the
+abstract LEF has release 1.0's outline and 1,827 signal pins. ``make handoff
+HANDOFF_LEVEL=let_builder_lp`` builds the package in ``build/handoff-lp``. Figures below are
+from that package and from the layout of run lp3.
+
+Inside the outline the layout is new, so every mask changes and a later metal-only change must
+start from the 1.3 database. The spare cells keep the grid, kinds and names of section Spare
+cells, at the places that the 1.3 placement gave them.
+
+The chip must take again:
+
+==============================  ================================================================
+item                            release 1.3 against release 1.1
+==============================  ================================================================
+GDS, routed DEF, database,      new layout; every mask changes
+netlist, SPEF of each corner
+timing models at SS, TT, FF     new. Result bus at SS: west setup at most 25.9 ps, hold at most
+                                141.6 ps, east clock to output 346.4 to 515.7 ps; at FF: setup
+                                at most -24.2 ps, hold at most 104.2 ps, clock to output 200.3
+                                to 272.0 ps
+SDC of both modes               release 1.1's constraints, written with the port budgets of
+                                the new tree
+core clock insertion            mean 232.1 ps at SS (221.0 in release 1.1), 174.0 ps at TT
+                                (167.7), 142.2 ps at FF (138.5); min to max 219.3 to 241.8 ps
+                                at SS
+power                           39.25 mW at TT on the workload (64.9), 30.70 mW of it in the
+                                macros (51.7), the specification's 27.5 mW allowance included
+idle power (estimate)           31.3 mW at TT after reset with both clocks running and every
+                                input quiet, 3.8 mW of it Liberty power (release 1.1: 59.2 and
+                                31.7 mW); the project's own estimate, not a sign-off figure
+static drop                     3.8 mV, 0.54% (12.5 mV, 1.78%), with ideal supplies on the M9
+                                pins
+scan                            eight chains of 1,085 flops as before, on the same ports; the
+                                order along each chain is new, so test patterns must be made
+                                again. Every clock gate passes the clock while ``scan_en`` is
+                                high
+==============================  ================================================================
+
+The chip keeps the block's place, its pin connections, its route guides over the reserved M7
+tracks, its supply connection at the M9 straps, the port budgets and the register map. Its
+clock tree must balance to the new insertion figures; the block's own skew is 36.2 ps at SS
+(run lp3, the project's clock check), with the macro clock pins behind their gates counted.
+The block's Liberty power now follows its traffic: by the idle estimate it falls from 11.8 mW
+on the workload to 3.8 mW with no traffic, while the allowance of 27.5 mW stays as stated.
+Software cannot tell release 1.3 from 1.1 by the register bank, so the chip's version record
+must name the release.

@@ -464,8 +464,15 @@ Three changes came out of the runs (records lp1 to lp3):
 * The flow itself needed no other change: the tree builder balanced the gated branches with the
   macro pins behind their gates, and repair met setup and hold at SS and FF in both modes.
 
-The gated registers and macros leave the tree with more, smaller branches: 489 tree buffers
-against 317 in release 1.1, and 101 clock gates against 47 (the spares included).
+The gated registers and macros leave the tree with more, smaller branches: 460 tree buffers
+against 317 in release 1.1, and 101 clock gates against 47 (the spares included). Skew stays
+within the limit at every sink, the macro pins behind their gates included: 36.2 ps at SS,
+28.3 ps at TT and 25.9 ps at FF by the project's clock check (run lp3), with insertion at most
+230.9 ps at SS. Placed timing at SS was +29.2 ps before the tree, and the sign-off gave +57.9 ps
+setup and +10.6 ps hold. The worst path of each group, the gates' enables as a group of their
+own, is in the record of run lp3. In shift, OpenSTA passes no edge through a gate whose test
+enable is held at 1, so the flow's shift timing leaves the registers behind gates out; the
+sign-off times them, and its shift slack passed at SS and FF.
 
 GDS and views
 -------------

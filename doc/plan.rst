@@ -640,6 +640,9 @@ proof. The result pipe and the intake's beat registers have been gated since rel
 The sum of the expected figures is about 12 mW of Liberty power, which with the allowance
 gives about 40 mW against the goal of 45. The clock network (2.7 mW now) shrinks with the
 gated leaves, and the 54 new gates add about 0.3 mW.
+The routed level gave 11.75 mW of Liberty power and 39.25 mW with the allowance (run lp3,
+*lp3: release 1.3 with the clocks gated*, where the figures of each group stand beside release
+1.1's).
 
 Release 1.1
 -----------

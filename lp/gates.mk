@@ -72,3 +72,30 @@ check-gates-survivors: lp-sources
 	    echo "$$gate: the run failed, but not on the forced gate, see $$log"; failed=1; \
 	  fi; \
 	done; [ $$failed -eq 0 ] && echo "check-gates-survivors: every forced gate failed, as it must" || { echo "check-gates-survivors FAIL"; exit 1; }
+
+# the status counters against their own events over every bench run, bound into the status unit
+COUNTERS_FILES = $(LP_RTL_FILES) sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/fakeram7_64x28.sv \
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v lp/let_counter_checks.sv $(GATES_BENCH)
+.PHONY: check-counters check-counters-bad
+check-counters: lp-sources
+	@mkdir -p $(GATES_DIR)
+	@$(GATES_RUNS) > $(GATES_DIR)/counter_runs.txt && [ -s $(GATES_DIR)/counter_runs.txt ] || { echo "FAIL: no bench runs in lp/design.json"; exit 1; }
+	@failed=0; while read -r plusargs; do \
+	  name=$$(echo $$plusargs | tr -d '+' | tr ' =' '_-'); log=$(GATES_DIR)/counters_$$name.log; \
+	  $(GATES_TIME) $(SIM_RUN) let_builder_tb $(COUNTERS_FILES) $$plusargs > $$log 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && [ $$(grep -c '^COUNTER .* 0 failed$$' $$log) -eq 4 ]; then \
+	    echo "$$plusargs: $$(grep '^COUNTER NODES_TESTED' $$log | sed 's/^COUNTER //')"; \
+	  else echo "$$plusargs FAIL: exit $$status, see $$log"; grep -E '^(ERROR|BENCH FAIL|COUNTER)' $$log | head -6; failed=1; fi; \
+	done < $(GATES_DIR)/counter_runs.txt; \
+	[ $$failed -eq 0 ] && echo "check-counters: every run passed" || { echo "check-counters FAIL"; exit 1; }
+
+# surviving mutant 92 of the sign-off's mutant check, NODES_TESTED bit 12 stuck at 0, on a copy
+check-counters-bad: lp-sources
+	@rm -rf $(GATES_DIR)/spoiled && mkdir -p $(GATES_DIR)/spoiled && cp $(LP_RTL_FILES) $(GATES_DIR)/spoiled/
+	@sed -i -f tests/cases/counter_bit_stuck.sed $(GATES_DIR)/spoiled/let_status.sv
+	@! cmp -s $(GATES_DIR)/spoiled/let_status.sv $(LP_SRC)/rtl/let_status.sv || { echo "the spoiling script changed nothing"; exit 1; }
+	@if $(GATES_TIME) $(SIM_RUN) let_builder_tb $(patsubst $(LP_SRC)/rtl/%,$(GATES_DIR)/spoiled/%,$(COUNTERS_FILES)) +test=opening \
+	    > $(GATES_DIR)/counters_bad.log 2>&1; then echo "check-counters passed NODES_TESTED with bit 12 stuck at 0"; exit 1; fi
+	@grep -q '^BENCH PASS' $(GATES_DIR)/counters_bad.log || { echo "the bench failed on the spoiled copy, see $(GATES_DIR)/counters_bad.log"; exit 1; }
+	@grep -m 1 'counter check NODES_TESTED' $(GATES_DIR)/counters_bad.log || { echo "the run failed, but not on NODES_TESTED"; exit 1; }
+	@echo "check-counters failed NODES_TESTED with bit 12 stuck at 0, as it must, where the bench passes"

@@ -155,6 +155,42 @@ says otherwise. A record of each run that decided something is in this folder.
      - not read
      - 0
      - 40,520
+   * - lp1
+     - e2f0ee7, release 1.3, clock gates
+     - whole sign-off of let_builder_lp, FAIL: rtl (array read as a memory), record
+     - 6
+     - 31,263 (sign-off count)
+     - 42,664
+     - +48.5 (SS, routed, extracted)
+     - 0
+     - +7.1 (FF)
+     - 11 edges over the reserve, none over capacity
+     - 0
+     - 40,520
+   * - lp2
+     - 28f8341, result entries as registers
+     - sign-off stopped after gatesim; own rule (a) failed on 2 nets
+     - 6
+     - 31,263 (sign-off count)
+     - not read
+     - +44.4 (flow, after the ECO stage)
+     - 0
+     - +8.6 (flow)
+     - not read
+     - not run
+     - 40,520
+   * - lp3
+     - 54562d3, release 1.3 level
+     - whole sign-off of let_builder_lp, PASS, every own check passed
+     - 6
+     - 31,263 (sign-off count)
+     - 43,018
+     - +57.9 (SS, routed, extracted)
+     - 0
+     - +10.6 (FF)
+     - 11 edges over the reserve, none over capacity
+     - 0
+     - 40,520
 
 Records
 -------
@@ -172,3 +208,6 @@ Records
 * *g1: release 1.1 at 1,000 ps with the 1.0 flow* (``g1_read_at_1ghz.rst``)
 * *g2: release 1.2 at 1,000 ps in the released outline* (``g2_release_1.2.rst``)
 * *Release 1.2* (``release_1.2.rst``)
+* *lp1: the first layout of release 1.3* (``lp1_first_gated_layout.rst``)
+* *lp2: a clock net above the leaf level without M5 to M7 wire* (``lp2_clock_rule.rst``)
+* *lp3: release 1.3 with the clocks gated* (``lp3_release_1.3.rst``)
