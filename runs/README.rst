@@ -211,3 +211,4 @@ Records
 * *lp1: the first layout of release 1.3* (``lp1_first_gated_layout.rst``)
 * *lp2: a clock net above the leaf level without M5 to M7 wire* (``lp2_clock_rule.rst``)
 * *lp3: release 1.3 with the clocks gated* (``lp3_release_1.3.rst``)
+* *Release 1.3* (``release_1.3.rst``)
