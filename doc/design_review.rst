@@ -554,6 +554,71 @@ scan enable on the gates, padding, spares and the drop were found sound. The fiv
      - ``signoff/let_builder_lp.limits.toml`` copied from the lock and committed on its own
      - ``signoff validate`` and the lock check of every run of the level, CI's included
 
+Release 1.4 plan review
+-----------------------
+
+The plan of the area-recovery level (release 1.3's RTL and limits laid out in a 2:3 die of at
+most 33,208 um2, pins kept on their edges and in their order) was read by one reader against
+the released floorplan script, the macro LEFs, the runs and the layout manual, with a model of
+the released floorplan script applied to the smaller die (148.788 by 223.182 um, core 146.772
+by 219.24 um, a middle band of 51 um against 79.1 um). The die, the 58% utilization at the
+floorplan, the bus's share of the band's tracks, the vertical crossings, the edge pin counts,
+insertion, the drop and the CI time were found sound. The five findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - A-1
+     - The 1.3 arrangement shrunk as it stands takes all 28 um of lost height from the middle
+       band. The six lanes alone need about 3,380 um2 placed there, 64% density before the
+       walker against the placer's 62%. Pack's padded result-entry flops (687 um2) overfill
+       the pocket above the queue (1,003 um2), and the stage regions at 25% admit about 225 um2
+       against 202 um2 of padded stage flops.
+     - high
+     - a cell-area budget by region in the plan (specification, section Release 1.4
+       floorplan), with the units that leave the band named (half the lanes and the intake to
+       the north gap, pack's entries into the queue channel) and the stage regions sized from
+       their padded flops
+     - ``make compact-budget`` (``scripts/area_budget.py``) on the first placement, the
+       density by region in the level's first run record
+   * - A-2
+     - Bus pins on M4 alone need 49.25 um at two-track spacing, 97% of the band, and the chip's
+       M6 bus nets would change layer.
+     - high
+     - every pin on the layer that release 1.0 gives it, the bus alternating on M4 and M6
+     - the floorplan check's pin layers and order (``make compact-check-floorplan``)
+   * - A-3
+     - Re-running 1.0's bus-pin code at the new mid-height rounds the M4 and M6 bases apart and
+       swaps 65 adjacent pairs on each edge. Copying 1.0's pin boxes puts pins off the smaller
+       die, and a new run of the pin placer reorders the north and south pins.
+     - high
+     - each pin mapped from the routed 1.0 layout by its rank along its edge, the bus by one
+       shift of a multiple of 0.192 um, north and south pins by whole M5 tracks, closed up at
+       the ends (``flow/pin_map.tcl``)
+     - the floorplan check against the routed 1.0 layout, and the sign-off's frozen
+       ``pin_order`` and ``ports``; ``make compact-check-floorplan-bad`` (two swapped bus pins
+       and a centred queue fail)
+   * - A-4
+     - A queue centred in the smaller core leaves 8.34 um on its pin side, where its 256
+       read-data escapes take 87% of the channel's tracks after the reserve.
+     - medium
+     - the queue halo to halo against the east pair, a pin channel of 14.49 um, the stream
+       strip and pins kept under it
+     - global route of the first floorplan, gcell edges over the reserve beside the queue
+       (``scripts/congestion_edges.py``), in the run record; the floorplan check's channel width
+   * - A-5
+     - The 1.3 spare grid of 13 by 18 on the new core leaves about 68 groups, 0.71% of the
+       placed instances.
+     - low
+     - a spare grid of 16 by 24 (``SPARE_GRID``)
+     - the spare count in the level's first routed record
+
 Surviving mutants
 -----------------
 

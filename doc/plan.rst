@@ -440,6 +440,32 @@ The stack of 65 places covers a 24-level octree with room for malformed trees up
 6 each lane's queue holds 8 flits (48 of the macro's 64 words are used). A lane's credits can
 then exceed its queue depth, which the sender's take rule allows for.
 
+Release 1.4 outline
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 (section `Release 1.4`_) keeps the cells and macros of release 1.3 and takes the die
+down to at most 80% of the released 41,510 um2. The die stays 2 wide by 3 tall with a 1 um
+margin to the core, and the core height keeps its steps of 2.16 um:
+
+=====================================  ==============================
+figure                                 value
+=====================================  ==============================
+die limit                              33,208 um2
+die                                    148.788 by 223.182 um, 33,207 um2
+core                                   146.772 by 219.240 um, 32,178 um2
+standard cells, flops as scan twins    5,582 um2
+taps                                   143 um2
+macros                                 12,880 um2
+utilization at the floorplan           57.8%
+utilization of the area beside macros  29.7%
+=====================================  ==============================
+
+The core width is the die width less the margins, on the site grid. The core height is the
+tallest that fits the die with the payload row on track at the south edge and the record row
+ending on a row boundary at the north edge. Cells fill under a third of the area beside the
+macros, so the outline is set by where the cells and wires of each region must sit, which
+section `Release 1.4 floorplan`_ budgets.
+
 RTL freeze
 ----------
 
@@ -493,14 +519,88 @@ pack cross the band vertically on M3, M5 and M7.
 Every flop and every cell with four or more inputs has a placement padding of one site on
 each side. One M7 track in five, evenly spread, is blocked for the chip's own nets.
 
+Release 1.4 floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The macros keep their rows, pairs and orientations. Both macro rows are 84 um tall, so the
+28 um that the core loses in height all come out of the middle band, which is 48.84 um tall
+(y 86.16 to 135.00 um) against 79.1 um in release 1.3. Each pair channel stays 14.98 um wide.
+The gap between the payload pairs is 49.9 um wide. A queue centred in it would leave 8.3 um
+on its pin side, where its 256 read-data escapes would take 87% of the channel's tracks after
+the reserve (*let_builder design review*, finding A-4). The queue is therefore placed halo to
+halo against the east pair, which leaves a pin channel of 14.49 um on its west side. The stream
+strip (14.04 um of rows) stays under the queue, from 10 um west of the macro to the east pair's
+halo, with the stream pins below it. The stack stays in the top of the band under the gap
+between the record pairs.
+
+Placed cell area by region, with the growth of about 10% from placement to the routed netlist
+that release 1.3 showed, is held below the placer's density of 62% in every region
+(finding A-1). The figures are padded areas, each flop and each cell of four or more inputs
+with its two sites:
+
+========================  ========  ======================================  ========  ========
+region                    rows um2  units                                   budget    density
+========================  ========  ======================================  ========  ========
+middle band               5,227     lanes (half), walker, part of pack      2,700     52%
+north gap                 4,073     lanes (half), intake, store muxes       2,300     56%
+north pair channels       2,184     bank muxes, status, regs                350       16%
+south pair channels       2,177     payload write data                      100       5%
+pocket above the queue    1,009     pack result entries                     600       59%
+queue pin channel         603       pack queue read and write data          270       45%
+stream strip              622       stream output registers                 120       19%
+stage 1 and 2 regions     893 each  result registers and their gates        230 each  26%
+========================  ========  ======================================  ========  ========
+
+Six lanes take about 1,700 um2 placed and do not fit the narrower band beside the walker and
+pack, so about half of their cells leave it for the north gap, next to the record macros that
+feed them. The intake, fed from the north pins, sits in the north gap too. Pack's 16 result
+entries (about 690 um2) fill the pocket above the queue and spill into the queue channel and
+the south half of the band. The stage regions keep an eighth of the core width (18.35 um) and
+the band's height. The partial blockage over each limits them to 25%, or 223 um2, which the 519
+stage cells (202 um2 of padded flops) fill, so the result registers stay spread over the region.
+
+The routing budget takes out the supply straps (M5 and M6 at 5.4 um, M8 at 10.8 um, M9 at
+21.6 um), the reserved M7 tracks and the 25% global-routing reserve:
+
+========================================  ===================================  ==========  ======
+path                                      layers and width                     tracks      share
+========================================  ===================================  ==========  ======
+result bus, 513 nets through each cut     M4 and M6 across the 48.84 um band   1,260       41%
+record data and results across the band   M3, M5 and M7 across 146.8 um        6,584       15%
+queue data, 512 pins                      M3 and M5 in the 14.49 um channel,   514 + 487   51%
+                                          M5 over the macro
+record and payload pins                   M3 and M5 in each 14.98 um channel   532         as 1.3
+========================================  ===================================  ==========  ======
+
+The macros block M1 to M4 only, so a pin channel's nets also rise over the macros on M5 and M7,
+as in release 1.3. The bus takes 41% of the band's horizontal tracks, against about 27% in
+release 1.3, and the lanes' own nets share the same tracks, so the band near each stage region
+is where the global router is expected to come closest to its reserve.
+
+Every signal pin keeps the edge, layer and order along the edge that the routed release 1.0
+layout gives it (finding A-3). The result bus moves down by one shift that is a multiple of the
+M4 and M6 track pitches (0.192 um), 14.016 um from 1.0's mid-height, and keeps its alternation
+of M4 (24.7 um of band) and M6 (32.8 um) with 1.0's spacing (finding A-2). The north pins move
+west by whole M5 tracks (8.784 um, the centre shift), and where a pin would leave the edge the
+spacing closes up to two tracks, order kept. The stream pins move by whole M5 tracks to sit
+under the queue. The floorplan check compares every pin's edge, layer and order against the
+routed 1.0 layout before placement.
+
+The clock tree keeps release 1.3's plan: root near the north clock pins, trunks on M5 to M7, each
+gate beside its load. The shorter spans should bring insertion at SS to about 230 ps or less
+and skew under 60 ps. The supply grid keeps its layers, widths and pitches, so the drop over
+the shorter straps should stay near 1.3's 0.54%. Spare groups sit at the points of a 16 by 24
+grid (section `Spare cells`_), which leaves about 140 groups clear of the macros and regions,
+about 1.4% of the placed instances (finding A-5).
+
 Spare cells
 -----------
 
 The block carries spare cells for metal-only changes. They are placed after the first
 placement at the points of an even grid of 13 by 18 over the core, leaving out points whose
 group would come within 2 um of a macro or enter a fenced region. That leaves 107 groups, with
-482 spare cells and 107 tie cells, about 1.2% of the design's 40,800 placed instances. Each point
-holds one group:
+482 spare cells and 107 tie cells, about 1.2% of the design's 40,800 placed instances. Release
+1.4 uses a grid of 16 by 24 on its smaller core. Each point holds one group:
 
 ========================  ==============================================================
 cell                      in each group
@@ -729,6 +829,24 @@ a folder of their own because ``rtl/`` is the frozen 1.0 RTL, ``eco/eco1.mk`` ap
 patch in ``eco/`` to build release 1.1, and ``ghz/`` builds release 1.2. The layout runs the
 stages of release 1.0 with the released die, core width and pins, as release 1.2 does, and its
 own database in ``build/lp/flow``.
+
+Release 1.4
+-----------
+
+Release 1.4 (level ``let_builder_compact``) is the area-recovery release: release 1.3's RTL,
+bench and limits, laid out anew in a die of at most 33,208 um2 (80% of the released outline)
+so that the chip's floorplan gains the difference. Every limit of release 1.3 holds, with the
+workload power goal of 45 mW at TT. The outline and floorplan are in sections
+`Release 1.4 outline`_ and `Release 1.4 floorplan`_. The pins keep their edges, layers and
+order, while their positions and the outline change, so the chip redoes the block's slot and
+the nets to its pins and keeps the function, registers, budgets and scan order.
+
+The sources are release 1.3's (``lp-sources``), and the level reads them from the same copy.
+Its folder ``compact`` holds only what differs in the layout: its settings (die and core
+width, the queue against the east pair, the pin map, the spare grid), its design JSON (release
+1.3's sources and bench) and its make file. The settings switch on code in the shared floorplan
+and placement scripts that the released levels never set, and the release 1.0 ``final.def``
+built after that change was compared with the one built before it.
 
 Protocol models
 ---------------
