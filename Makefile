@@ -46,7 +46,7 @@ SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 $(STAMP_DIR)/synth.sha: FORCE
 	$(call stamp,$(SYNTH_INPUTS))
 
-FLOOR_INPUTS := $(STAMP_DIR)/synth.sha flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/checks.tcl flow/padding.tcl $(FLOORPLAN_PINS)
+FLOOR_INPUTS := $(STAMP_DIR)/synth.sha flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/checks.tcl flow/padding.tcl $(FLOORPLAN_PINS) flow/pin_map.tcl $(FLOOR_SETTINGS)
 $(STAMP_DIR)/floorplan.sha: FORCE $(STAMP_DIR)/synth.sha
 	$(call stamp,$(FLOOR_INPUTS))
 
@@ -141,6 +141,7 @@ include eco/eco1.mk
 include ghz/ghz.mk
 include lp/lp.mk
 include lp/gates.mk
+include compact/compact.mk
 
 # sign-off of each level with the own checks on its layout; every step runs, and any failure
 # fails the target. make signoff signs off all four levels, one whole sign-off at a time.

@@ -76,7 +76,7 @@ proc place_on_track {inst x y orient direction} {
 # lay out the core for a given cell area (taps included) and return the taps' area
 proc lay_out_core {core_area {core_width 0}} {
   global block site_width row_height halo_x halo_y tap_master tap_distance die core
-  global record_macros payload_macros queue_macro stack_macro ram_width ram_height channel stream_strip pair_width
+  global record_macros payload_macros queue_macro stack_macro ram_width ram_height channel stream_strip pair_width east_pair
 
   # die 2 by 3, core one micron inside; a speed grade keeps the released die (FLOORPLAN_DIE_WIDTH)
   set margin 1.0
@@ -132,6 +132,11 @@ proc lay_out_core {core_area {core_width 0}} {
   # queue between the payload pairs, over the strip that holds the stream output registers
   set center [expr {($core_x0 + $core_x1) / 2.0}]
   set queue_x [snap [expr {$center - 33.25 / 2.0}] $site_width]
+  # In a narrow core the centred queue leaves its pin channel too few tracks for the 256 read-data
+  # escapes, so FLOORPLAN_QUEUE_EAST puts it halo to halo against the east pair instead.
+  if {[info exists ::env(FLOORPLAN_QUEUE_EAST)]} {
+    set queue_x [snap [expr {$east_pair - 2.0 * $halo_x - 33.25}] $site_width]
+  }
   set queue_y [expr {$core_y0 + $stream_strip + $halo_y}]
   place_on_track $queue_macro $queue_x $queue_y R0 1
 
@@ -270,6 +275,7 @@ if {[info exists ::env(FLOORPLAN_PINS)]} {
   }
   set ports [llength [lmap bterm [$block getBTerms] { if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue; set bterm }]]
   puts "floorplan: $copied of $ports signal pins copied from $::env(FLOORPLAN_PINS)"
+  if {[info exists ::env(FLOORPLAN_PIN_MAP)]} { source flow/pin_map.tcl }
   if {$copied != $ports} { flow_fail "only $copied of $ports signal pins were found in the released DEF" }
 }
 
@@ -297,7 +303,9 @@ foreach cell [get_fanin -to [get_ports {stream_valid stream_lane* stream_data*}]
   set inst [$block findInst [get_full_name $cell]]
   if {$inst ne "NULL"} { lappend stream_flops $inst }
 }
-make_region stream_out [list [expr {[microns [$queue_box xMin]] - 10.0}] $core_y0 [expr {[microns [$queue_box xMax]] + 10.0}] [expr {$core_y0 + $stream_strip}]] $stream_flops
+set strip_x1 [expr {[microns [$queue_box xMax]] + 10.0}]
+if {[info exists ::env(FLOORPLAN_QUEUE_EAST)]} { set strip_x1 [expr {$east_pair - $halo_x}] }
+make_region stream_out [list [expr {[microns [$queue_box xMin]] - 10.0}] $core_y0 $strip_x1 [expr {$core_y0 + $stream_strip}]] $stream_flops
 
 source flow/padding.tcl
 

@@ -40,6 +40,7 @@ set spare_gates {INVx2 BUFx2 NAND2x1 NOR2x1}
 set spare_extras {SDFHx1 ICGx1}
 set spare_columns 13
 set spare_rows 18
+if {[info exists ::env(SPARE_GRID)]} { lassign $::env(SPARE_GRID) spare_columns spare_rows }
 set keep_out {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue

@@ -28,8 +28,13 @@ if {$::env(CHECK_STAGE) eq "floorplan"} {
   set used 0.0
   foreach inst [$block getInsts] { set used [expr {$used + [area [$inst getMaster]]}] }
   set utilization [expr {100.0 * $used / $core_area}]
-  expect {abs($utilization - 46.0) <= 0.5} "utilization at the floorplan [format %.2f $utilization]% is 46% within 0.5"
+  set planned [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : 46.0}]
+  expect {abs($utilization - $planned) <= 0.5} "utilization at the floorplan [format %.2f $utilization]% is $planned% within 0.5"
   expect {abs(3 * [$die dx] - 2 * [$die dy]) <= 3} "die [microns [$die dx]] x [microns [$die dy]] um is 2 wide by 3 tall"
+  if {[info exists ::env(CHECK_DIE_AREA)]} {
+    set die_area [expr {[microns [$die dx]] * [microns [$die dy]]}]
+    expect {$die_area <= $::env(CHECK_DIE_AREA)} "die area [format %.1f $die_area] um2 at most $::env(CHECK_DIE_AREA)"
+  }
   puts "$faults failed"
   exit [expr {$faults > 0}]
 }
@@ -59,6 +64,14 @@ foreach pair {{0 1} {2 3}} {
 }
 set queue_box [[lindex $queue 0] getBBox]
 expect {[microns [expr {[$queue_box yMin] - [$core yMin]}]] >= 15.0} "queue macro raised over a strip of 14 um of rows and its halo"
+if {[info exists ::env(CHECK_QUEUE_CHANNEL)]} {
+  set west_payload [lindex $payloads 1]
+  set east_payload [lindex $payloads 2]
+  set pin_side [microns [expr {[$queue_box xMin] - [[$west_payload getBBox] xMax]}]]
+  set far_side [microns [expr {[[$east_payload getBBox] xMin] - [$queue_box xMax]}]]
+  expect {$pin_side >= $::env(CHECK_QUEUE_CHANNEL)} "queue pin channel [format %.2f $pin_side] um at least $::env(CHECK_QUEUE_CHANNEL)"
+  expect {$far_side >= 2.16 && $far_side < 2.16 + 0.054} "queue halo to halo against the east pair ([format %.3f $far_side] um)"
+}
 set m4_grid [$block findTrackGrid [$tech findLayer M4]]
 lassign [$m4_grid getGridPatternY 0] m4_origin - m4_step
 foreach macro [concat $records $payloads $queue $stack] {
@@ -110,6 +123,36 @@ set mid [expr {([$core yMin] + [$core yMax]) / 2}]
 set heights [lmap {name place} $sides { if {[string match result_* $name]} { lindex $place 2 } else continue }]
 expect {abs(([tcl::mathfunc::min {*}$heights] + [tcl::mathfunc::max {*}$heights]) / 2 - $mid) < 20000} "result bus band at mid-height"
 expect {[llength [dict filter $sides script {name place} { expr {[lindex $place 1] in {M1 M7 M8 M9}} }]] == 0} "no signal pin on M1, M7, M8 or M9"
+
+# pins against a released layout: the same edge, layer and order along the edge
+if {[info exists ::env(CHECK_PIN_ORDER)]} {
+  set text [read [open $::env(CHECK_PIN_ORDER)]]
+  regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text - released_width released_height
+  set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+  set released {}
+  foreach entry [lrange [split $section ";"] 1 end] {
+    if {![regexp {^\s*-\s+(\S+)\s+\+\s+NET} $entry - name] || [string match "*SPECIAL*" $entry]} continue
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} $entry - layer x0 y0 x1 y1 x y]} {
+      expect 0 "released pin $name parsed"
+      continue
+    }
+    if {$x + $x0 <= 0} { set side west } elseif {$x + $x1 >= $released_width} { set side east } elseif {$y + $y0 <= 0} { set side south } else { set side north }
+    dict set released $name [list $side $layer [expr {$side in {west east} ? $y : $x}]]
+  }
+  foreach name [dict keys $sides] {
+    set box [[$block findBTerm $name] getBBox]
+    set place [dict get $sides $name]
+    dict set sides $name [lreplace $place 2 2 [expr {[lindex $place 0] in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]]
+  }
+  expect {[lsort [dict keys $released]] eq [lsort [dict keys $sides]]} "[dict size $sides] signal pins, the released layout's [dict size $released]"
+  foreach side {west east north south} {
+    set before [lmap item [lsort -integer -index 1 [lmap {name place} $released { if {[lindex $place 0] eq $side} { list $name [lindex $place 2] [lindex $place 1] } else continue }]] { list [lindex $item 0] [lindex $item 2] }]
+    set after [lmap item [lsort -integer -index 1 [lmap {name place} $sides { if {[lindex $place 0] eq $side} { list $name [lindex $place 2] [lindex $place 1] } else continue }]] { list [lindex $item 0] [lindex $item 2] }]
+    set differ 0
+    foreach one $before other $after { if {$one ne $other} { incr differ } }
+    expect {[llength $before] > 0 && $differ == 0} "[llength $after] $side pins in the released order and layers ($differ differ)"
+  }
+}
 
 # regions
 set quarter [expr {[$core dx] / 4}]
