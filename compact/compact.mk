@@ -47,8 +47,8 @@ compact-checks: lp-sources
 	$(MAKE) --no-print-directory compact-check-floorplan || failed="$$failed compact-check-floorplan"; \
 	$(MAKE) --no-print-directory compact-check-floorplan-bad || failed="$$failed compact-check-floorplan-bad"; \
 	$(MAKE) --no-print-directory compact-equiv || failed="$$failed compact-equiv"; \
-	for check in check-gates check-gates-bad check-gates-survivors check-counters check-counters-bad; do \
-	  $(MAKE) --no-print-directory $$check GATES_DIR=$(COMPACT_DIR)/gates \
+	for check in check-gates check-gates-bad check-gates-survivors check-counters check-counters-bad check-gate-tree check-gate-tree-bad; do \
+	  $(MAKE) --no-print-directory $$check GATES_DIR=$(COMPACT_DIR)/gates GATE_TREE_DEF=$(COMPACT_FLOW)/final.def GATE_TREE_DIR=$(COMPACT_DIR)/gate-tree \
 	    > $(COMPACT_DIR)/$$check.log 2>&1 || failed="$$failed $$check"; tail -1 $(COMPACT_DIR)/$$check.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "compact-checks: failed:$$failed"; exit 1; fi
