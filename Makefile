@@ -31,6 +31,11 @@ FUNC_SDC ?= constraints/func.sdc
 export FUNC_SDC
 SHIFT_SDC := constraints/shift.sdc
 SDC_FILES := $(sort $(FUNC_SDC) constraints/func.sdc $(SHIFT_SDC) constraints/ports.tcl constraints/environment.sdc constraints/budgets.sdc)
+# shift constraints of the timing reports and hand-off views: a level may name
+# constraints/shift_gated.sdc, which holds scan_en on the scan flops alone so that OpenSTA passes
+# the shift clock through the clock gates. The layout stages read constraints/shift.sdc.
+REPORT_SHIFT_SDC ?= constraints/shift.sdc
+export REPORT_SHIFT_SDC
 
 .PHONY: all synth floorplan grid place cts route eco gds views signoff signoff-slack routed-picture early equiv check-floorplan check-floorplan-bad picture clean FORCE
 all: place
@@ -58,7 +63,7 @@ PLACE_INPUTS := $(STAMP_DIR)/grid.sha flow/setup.tcl flow/place.tcl flow/scan_st
 $(STAMP_DIR)/place.sha: FORCE $(STAMP_DIR)/grid.sha
 	$(call stamp,$(PLACE_INPUTS))
 
-LATE_INPUTS := flow/clock_nets.tcl tools/layout_hooks.tcl flow/corners.tcl flow/checks.tcl flow/timing.tcl flow/padding.tcl $(SDC_FILES)
+LATE_INPUTS := flow/clock_nets.tcl tools/layout_hooks.tcl flow/corners.tcl flow/checks.tcl flow/timing.tcl flow/padding.tcl $(SDC_FILES) $(LATE_SETTINGS)
 CTS_INPUTS := $(STAMP_DIR)/place.sha flow/clock.tcl $(LATE_INPUTS)
 $(STAMP_DIR)/cts.sha: FORCE $(STAMP_DIR)/place.sha
 	$(call stamp,$(CTS_INPUTS))
@@ -145,8 +150,10 @@ include lp/gate_tree.mk
 include compact/compact.mk
 
 # sign-off of each level with the own checks on its layout; every step runs, and any failure
-# fails the target. make signoff signs off all four levels, one whole sign-off at a time.
-SIGNOFF_LEVELS := let_builder let_builder_eco1 let_builder_1ghz let_builder_lp
+# fails the target. make signoff signs off release 1.0 first, since every later level reads its
+# routed DEF, and then the other four in three streams side by side, one sign-off each at a time.
+SIGNOFF_LEVELS := let_builder let_builder_eco1 let_builder_1ghz let_builder_lp let_builder_compact
+SIGNOFF_STREAMS := let_builder_eco1,let_builder_1ghz let_builder_lp let_builder_compact
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff-let_builder: $(FLOW_DIR)/final.gds
 	@failed=""; \
@@ -175,12 +182,30 @@ signoff-let_builder_lp: $(FLOW_DIR)/final.def
 	$(MAKE) --no-print-directory lp-idle || failed="$$failed lp-idle"; \
 	if [ -n "$$failed" ]; then echo "signoff-let_builder_lp: failed:$$failed"; exit 1; fi
 
-signoff:
+signoff-let_builder_compact: $(FLOW_DIR)/final.def
+	@$(MAKE) --no-print-directory compact-gds
 	@failed=""; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(MAKE) --no-print-directory signoff-$$level || failed="$$failed $$level"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: the four levels and their checks passed"
+	signoff run signoff/let_builder_compact.toml --out build/signoff-compact $(SIGNOFF_FLAGS) || failed="$$failed let_builder_compact"; \
+	$(MAKE) --no-print-directory -k compact-checks || failed="$$failed compact-checks"; \
+	$(MAKE) --no-print-directory compact-idle || failed="$$failed compact-idle"; \
+	$(MAKE) --no-print-directory handoff HANDOFF_LEVEL=let_builder_compact || failed="$$failed handoff"; \
+	if [ -n "$$failed" ]; then echo "signoff-let_builder_compact: failed:$$failed"; exit 1; fi
+
+# The lp and compact streams build their sources before they part, so that no two streams write
+# the same copy. Each stream's log goes to build/signoff-streams.
+signoff:
+	@failed=""; mkdir -p build/signoff-streams; rm -f build/signoff-streams/*; \
+	$(MAKE) --no-print-directory signoff-let_builder || failed="$$failed let_builder"; \
+	$(MAKE) --no-print-directory eco1-sources ghz-sources lp-sources || failed="$$failed sources"; \
+	for stream in $(SIGNOFF_STREAMS); do \
+	  ( for level in $$(echo $$stream | tr , ' '); do \
+	      $(MAKE) --no-print-directory signoff-$$level > build/signoff-streams/$$level.log 2>&1 \
+	        || echo $$level >> build/signoff-streams/failed; \
+	      tail -3 build/signoff-streams/$$level.log; \
+	    done ) & \
+	done; wait; \
+	[ -e build/signoff-streams/failed ] && failed="$$failed $$(cat build/signoff-streams/failed | tr '\n' ' ')"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: the five levels and their checks passed"
 
 signoff-slack: $(FLOW_DIR)/final.def
 	signoff run signoff/let_builder.toml --only slack,electrical --out build/signoff-slack

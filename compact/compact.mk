@@ -2,33 +2,34 @@
 # a die of at most 80% of the released one. Sources and bench are release 1.3's (lp-sources); only
 # the layout settings differ, and they live in compact/settings.mk.
 include compact/settings.mk
+include compact/late.mk
 COMPACT := let_builder_compact
 COMPACT_DIR ?= build/compact
 COMPACT_FLOW := $(COMPACT_DIR)/flow
 COMPACT_ARGS = --no-print-directory FLOW_DIR=$(COMPACT_FLOW) RTL_FILES="$(LP_RTL_FILES)" FLOORPLAN_PINS=$(LP_PINS_DEF) \
-  FLOOR_SETTINGS=compact/settings.mk
+  FLOOR_SETTINGS=compact/settings.mk LATE_SETTINGS=compact/late.mk
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-route compact compact-gds
 compact-synth: lp-sources
-	$(COMPACT_FLOOR) $(MAKE) $(COMPACT_ARGS) synth
+	$(COMPACT_FLOOR) $(COMPACT_LATE) $(MAKE) $(COMPACT_ARGS) synth
 compact-floorplan: lp-sources $(LP_PINS_DEF)
-	$(COMPACT_FLOOR) $(MAKE) $(COMPACT_ARGS) floorplan
+	$(COMPACT_FLOOR) $(COMPACT_LATE) $(MAKE) $(COMPACT_ARGS) floorplan
 compact-place: lp-sources $(LP_PINS_DEF)
-	$(COMPACT_FLOOR) $(MAKE) $(COMPACT_ARGS) place
+	$(COMPACT_FLOOR) $(COMPACT_LATE) $(MAKE) $(COMPACT_ARGS) place
 compact-cts: lp-sources $(LP_PINS_DEF)
-	$(COMPACT_FLOOR) $(MAKE) $(COMPACT_ARGS) cts
+	$(COMPACT_FLOOR) $(COMPACT_LATE) $(MAKE) $(COMPACT_ARGS) cts
 compact-route: lp-sources $(LP_PINS_DEF)
-	$(COMPACT_FLOOR) $(MAKE) $(COMPACT_ARGS) route
+	$(COMPACT_FLOOR) $(COMPACT_LATE) $(MAKE) $(COMPACT_ARGS) route
 compact: lp-sources $(LP_PINS_DEF)
-	$(COMPACT_FLOOR) $(MAKE) $(COMPACT_ARGS) eco
+	$(COMPACT_FLOOR) $(COMPACT_LATE) $(MAKE) $(COMPACT_ARGS) eco
 compact-gds: lp-sources $(LP_PINS_DEF)
-	$(COMPACT_FLOOR) $(MAKE) $(COMPACT_ARGS) $(COMPACT_FLOW)/final.gds
+	$(COMPACT_FLOOR) $(COMPACT_LATE) $(MAKE) $(COMPACT_ARGS) $(COMPACT_FLOW)/final.gds
 
 # the floorplan check held to this level's plan, and once on a spoiled floorplan
 COMPACT_CHECK_PLAN := CHECK_UTILIZATION=57.8 CHECK_DIE_AREA=33208 CHECK_QUEUE_CHANNEL=14.0 CHECK_PIN_ORDER=$(LP_PINS_DEF)
 .PHONY: compact-check-floorplan compact-check-floorplan-bad
 compact-check-floorplan: lp-sources
-	$(COMPACT_CHECK_PLAN) $(COMPACT_FLOOR) $(MAKE) $(COMPACT_ARGS) check-floorplan
+	$(COMPACT_CHECK_PLAN) $(COMPACT_FLOOR) $(COMPACT_LATE) $(MAKE) $(COMPACT_ARGS) check-floorplan
 compact-check-floorplan-bad: lp-sources
 	@if CHECK_STAGE=place CHECK_DEF=$(COMPACT_FLOW)/place.def MUTATE=tests/cases/floorplan_swapped_pins.tcl $(COMPACT_CHECK_PLAN) \
 	  $(CHECK_RUN) > $(COMPACT_FLOW)/reports/check_bad.log 2>&1; then \
@@ -43,7 +44,7 @@ COMPACT_CHECK_ARGS = $(COMPACT_ARGS) CHECK_DEF=$(COMPACT_FLOW)/final.def CHECKS_
 .PHONY: compact-checks compact-equiv compact-paths compact-idle compact-picture compact-budget
 compact-checks: lp-sources
 	@failed=""; \
-	$(COMPACT_FLOOR) $(MAKE) $(COMPACT_CHECK_ARGS) -k checks || failed="$$failed checks"; \
+	$(COMPACT_FLOOR) $(COMPACT_LATE) $(MAKE) $(COMPACT_CHECK_ARGS) -k checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory compact-check-floorplan || failed="$$failed compact-check-floorplan"; \
 	$(MAKE) --no-print-directory compact-check-floorplan-bad || failed="$$failed compact-check-floorplan-bad"; \
 	$(MAKE) --no-print-directory compact-equiv || failed="$$failed compact-equiv"; \
@@ -55,13 +56,13 @@ compact-checks: lp-sources
 
 compact-equiv: lp-sources
 	@failed=""; for stage in place final; do \
-	  $(COMPACT_FLOOR) $(MAKE) $(COMPACT_ARGS) equiv EQUIV_NETLIST=$(COMPACT_FLOW)/$$stage.v EQUIV_DIR=$(realpath build)/compact/equiv_$$stage \
+	  $(COMPACT_FLOOR) $(COMPACT_LATE) $(MAKE) $(COMPACT_ARGS) equiv EQUIV_NETLIST=$(COMPACT_FLOW)/$$stage.v EQUIV_DIR=$(realpath build)/compact/equiv_$$stage \
 	    > $(COMPACT_DIR)/equiv_$$stage.log 2>&1 || failed="$$failed $$stage"; \
 	  echo "$$stage netlist: $$(grep -E $(EQUIV_VERDICT) $(COMPACT_DIR)/equiv_$$stage.log || echo "no verdict, see $(COMPACT_DIR)/equiv_$$stage.log")"; \
 	done; if [ -n "$$failed" ]; then echo "compact-equiv: failed:$$failed"; exit 1; fi
 
 compact-paths: lp-sources
-	$(COMPACT_FLOOR) $(MAKE) $(COMPACT_CHECK_ARGS) paths
+	$(COMPACT_FLOOR) $(COMPACT_LATE) $(MAKE) $(COMPACT_CHECK_ARGS) REPORT_SHIFT_SDC=constraints/shift_gated.sdc paths
 
 compact-idle:
 	@$(MAKE) --no-print-directory idle-power IDLE_NETLIST=$(COMPACT_FLOW)/final.v IDLE_DEF=$(COMPACT_FLOW)/final.def \

@@ -556,8 +556,12 @@ pack, so about half of their cells leave it for the north gap, next to the recor
 feed them. The intake, fed from the north pins, sits in the north gap too. Pack's 16 result
 entries (about 690 um2) fill the pocket above the queue and spill into the queue channel and
 the south half of the band. The stage regions keep an eighth of the core width (18.35 um) and
-the band's height. The partial blockage over each limits them to 25%, or 223 um2, which the 519
-stage cells (202 um2 of padded flops) fill, so the result registers stay spread over the region.
+the band's height. SDFHx1 has only QN, so an inverter and, at stage 2, the port buffer stand
+between each register and its pin. At this level those cells of stage 2 belong to its region
+too, because outside the fence they sat at its inner edge and each bit crossed the region three
+times on the band's horizontal tracks (run c1). The partial blockage over each region is 35% at
+this level, or 313 um2, which the stage 2 region's 1,545 cells (about 265 um2 padded) fill, so the
+result registers stay spread over the region.
 
 The routing budget takes out the supply straps (M5 and M6 at 5.4 um, M8 at 10.8 um, M9 at
 21.6 um), the reserved M7 tracks and the 25% global-routing reserve:
@@ -587,7 +591,10 @@ under the queue. The floorplan check compares every pin's edge, layer and order 
 routed 1.0 layout before placement.
 
 The clock tree keeps release 1.3's plan: root near the north clock pins, trunks on M5 to M7, each
-gate beside its load. The shorter spans should bring insertion at SS to about 230 ps or less
+gate beside its load. A gate's single buffer is moved 2 um clear of the gate's far side rather
+than its origin, since the tree builder sizes some gates up to ``ICGx8DC`` (2.6 um wide), and the
+ECO stage moves a clock cell that abuts its driver 2 um clear, so that no two pins of a net
+above the leaf level are joined below M5 (runs c2 and c3). The shorter spans should bring insertion at SS to about 230 ps or less
 and skew under 60 ps. The supply grid keeps its layers, widths and pitches, so the drop over
 the shorter straps should stay near 1.3's 0.54%. Spare groups sit at the points of a 16 by 24
 grid (section `Spare cells`_), which leaves about 140 groups clear of the macros and regions,
@@ -842,9 +849,11 @@ order, while their positions and the outline change, so the chip redoes the bloc
 the nets to its pins and keeps the function, registers, budgets and scan order.
 
 The sources are release 1.3's (``lp-sources``), and the level reads them from the same copy.
-Its folder ``compact`` holds only what differs in the layout: its settings (die and core
-width, the queue against the east pair, the pin map, the spare grid), its design JSON (release
-1.3's sources and bench) and its make file. The settings switch on code in the shared floorplan
+Its folder ``compact`` holds only what differs in the layout: its floorplan and placement
+settings (die and core width, the queue against the east pair, the pin map, the stage 2 port
+cells in their region at a blockage of 35%, the spare grid), the settings of the later stages
+(the clock-gate clearance and the ECO stage's separation of abutting clock cells), its design
+JSON (release 1.3's sources and bench) and its make file. The settings switch on code in the shared floorplan
 and placement scripts that the released levels never set, and the release 1.0 ``final.def``
 built after that change was compared with the one built before it.
 

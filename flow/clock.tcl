@@ -26,6 +26,9 @@ source flow/clock_nets.tcl
 set apart 2000
 set moved 0
 set move_buffers [expr {[info exists ::env(CLOCK_MOVE_BUFFERS)] && $::env(CLOCK_MOVE_BUFFERS)}]
+# The 2 um run from the gate's origin, which left a wide gate (ICGx8DC, 2.6 um) abutting its
+# buffer once repair had sized it up. With CLOCK_GATE_CLEARANCE set they run from its far side.
+set clearance_from_edge [info exists ::env(CLOCK_GATE_CLEARANCE)]
 foreach name [upper_clock_nets] {
   set net [$block findNet $name]
   set gate ""
@@ -39,7 +42,9 @@ foreach name [upper_clock_nets] {
   if {![string match ICG* $driver] && !($move_buffers && [string match BUF* $driver] && [$buffer findITerm Y] ne "NULL")} continue
   lassign [$gate getLocation] gate_x gate_y
   lassign [$buffer getLocation] buffer_x buffer_y
-  if {hypot($buffer_x - $gate_x, $buffer_y - $gate_y) >= $apart} continue
+  set reach $apart
+  if {$clearance_from_edge} { set reach [expr {$apart + max([[$gate getMaster] getWidth], [[$buffer getMaster] getWidth])}] }
+  if {hypot($buffer_x - $gate_x, $buffer_y - $gate_y) >= $reach} continue
   set sinks {}
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if {![$iterm isOutputSignal]} { lappend sinks [$iterm getInst] }
@@ -48,7 +53,7 @@ foreach name [upper_clock_nets] {
   set dy [expr {[tcl::mathop::+ 0 {*}[lmap sink $sinks { lindex [$sink getLocation] 1 }]] / double([llength $sinks]) - $gate_y}]
   set distance [expr {hypot($dx, $dy)}]
   if {$distance < 1.0} { lassign {0.0 1.0 1.0} dx dy distance }
-  $buffer setLocation [expr {round($gate_x + $apart * $dx / $distance)}] [expr {round($gate_y + $apart * $dy / $distance)}]
+  $buffer setLocation [expr {round($gate_x + $reach * $dx / $distance)}] [expr {round($gate_y + $reach * $dy / $distance)}]
   incr moved
 }
 puts "clock: $moved root buffers moved from their clock gates"

@@ -63,10 +63,65 @@ if {$eco_mode eq "pins"} {
 set rounds [expr {$eco_mode eq "pins" ? 3 : 1}]
 for {set round 1} {$round <= $rounds} {incr round} {
   set moves {}
+  set apart {}
   if {$eco_mode eq "pins"} {
     set moves [clock_wires_off_cells $upper_clocks]
     puts "eco pins, round $round: [dict size $moves] clock cells with wire off their footprint: [lmap inst [dict keys $moves] { $inst getName }]"
-    if {![dict size $moves]} break
+    # Two cells of one net above the leaf level that abut in a row get joined by the router on
+    # M2 to M4, beside their pins. With ECO_SEPARATE_JOINS the load moves 2 um clear of its
+    # driver, as the clock stage moves a gate's single buffer, unless a fixed cell or the row's
+    # end stands there.
+    if {[info exists ::env(ECO_SEPARATE_JOINS)]} {
+      set fixed {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+          set box [$inst getBBox]
+          dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+        }
+      }
+      set row_ends {}
+      foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend row_ends [$box yMin] [list [$box xMin] [$box xMax]]
+      }
+      foreach name $upper_clocks {
+        set net [$block findNet $name]
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq ""} continue
+        set driver_box [$driver getBBox]
+        foreach iterm [$net getITerms] {
+          set load [$iterm getInst]
+          if {$load eq $driver || [dict exists $apart $load]} continue
+          set box [$load getBBox]
+          set y [$box yMin]
+          if {$y != [$driver_box yMin]} continue
+          set right [expr {[$box xMin] >= [$driver_box xMin]}]
+          set gap [expr {$right ? [$box xMin] - [$driver_box xMax] : [$driver_box xMin] - [$box xMax]}]
+          if {$gap > 2 * $site} continue
+          set shift [expr {($right ? 1 : -1) * ((2000 - $gap + $site - 1) / $site) * $site}]
+          set x0 [expr {[$box xMin] + $shift}]
+          set x1 [expr {[$box xMax] + $shift}]
+          set clear 0
+          foreach span [expr {[dict exists $row_ends $y] ? [dict get $row_ends $y] : {}}] {
+            lassign $span low high
+            if {$x0 >= $low && $x1 <= $high} { set clear 1 }
+          }
+          foreach span [expr {[dict exists $fixed $y] ? [dict get $fixed $y] : {}}] {
+            lassign $span low high
+            if {$x0 < $high && $low < $x1} { set clear 0 }
+          }
+          if {!$clear} {
+            puts "eco pins, round $round: [$load getName] abuts [$driver getName] on $name, and no clear place lies 2 um away"
+            continue
+          }
+          dict unset moves $load
+          dict set apart $load $shift
+          puts "eco pins, round $round: [$load getName] moves [expr {$shift / 1000.0}] um clear of [$driver getName] on $name"
+        }
+      }
+    }
+    if {![dict size $moves] && ![dict size $apart]} break
   } elseif {$start_setup >= $setup_margin && $start_hold >= $hold_margin} {
     puts "eco: nothing to repair"
     break
@@ -79,14 +134,43 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$eco_mode ne "pins"} { repair_timing -hold -hold_margin 5 }
   if {$eco_mode eq "func"} { set_case_analysis 0 [get_ports scan_en] }
 
+  # Two abutting clock cells can each move towards the other and meet. ECO_SEPARATE_MOVES keeps
+  # the first of such a pair in place for this round, so the legalizer is never left two firm
+  # cells on one spot, and the next round finds the other again if its wire is still off.
+  if {[info exists ::env(ECO_SEPARATE_MOVES)]} {
+    set targets {}
+    dict for {inst side} $moves {
+      set box [$inst getBBox]
+      set x0 [expr {[$box xMin] + 2 * $side * $site}]
+      set x1 [expr {[$box xMax] + 2 * $side * $site}]
+      set meets 0
+      foreach target $targets {
+        lassign $target other_x0 other_x1 other_y
+        if {$other_y == [$box yMin] && $x0 < $other_x1 && $other_x0 < $x1} { set meets 1 }
+      }
+      if {$meets} {
+        dict unset moves $inst
+        puts "eco pins, round $round: [$inst getName] would meet another moved cell and stays"
+        continue
+      }
+      lappend targets [list $x0 $x1 [$box yMin]]
+    }
+  }
+
   # a moved cell stays firm while its neighbours are legalized around it
   dict for {inst side} $moves {
     lassign [$inst getLocation] x y
     $inst setLocation [expr {$x + 2 * $side * $site}] $y
     $inst setPlacementStatus FIRM
   }
+  dict for {inst shift} $apart {
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $shift}] $y
+    $inst setPlacementStatus FIRM
+  }
   detailed_placement
   dict for {inst side} $moves { $inst setPlacementStatus PLACED }
+  dict for {inst shift} $apart { $inst setPlacementStatus PLACED }
   check_placement -verbose
 
   # wires of every net whose pins changed or moved go; the router rebuilds them

@@ -298,6 +298,20 @@ proc insts_matching {pattern} {
 set stage_width [expr {$core_width / 8.0}]
 make_region stage1 [list $core_x0 $south_top [expr {$core_x0 + $stage_width}] $north_bottom] [insts_matching *stage1_*]
 make_region stage2 [list [expr {$core_x1 - $stage_width}] $south_top $core_x1 $north_bottom] [insts_matching *stage2_*]
+# SDFHx1 has only QN, so an inverter stands between each stage 2 register and its port. Left
+# outside the fence, those cells sat at its inner edge, and every bit crossed the region twice
+# more on the band's horizontal tracks. REGION_PORT_CELLS puts them in the region.
+if {[info exists ::env(REGION_PORT_CELLS)]} {
+  set stage2 [$block findRegion stage2]
+  set joined 0
+  foreach cell [get_fanin -to [get_ports result_out_*] -flat -only_cells] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    $stage2 addInst $inst
+    incr joined
+  }
+  puts "floorplan: $joined cells between the stage 2 registers and their ports join region stage2"
+}
 set stream_flops {}
 foreach cell [get_fanin -to [get_ports {stream_valid stream_lane* stream_data*}] -flat -startpoints_only -only_cells] {
   set inst [$block findInst [get_full_name $cell]]

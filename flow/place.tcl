@@ -18,7 +18,7 @@ foreach region [$block getRegions] {
   if {[$region getName] ni {stage1 stage2}} continue
   set box [lindex [$region getBoundaries] 0]
   set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  $blockage setMaxDensity 25
+  $blockage setMaxDensity [expr {[info exists ::env(STAGE_DENSITY)] ? $::env(STAGE_DENSITY) : 25}]
   $blockage setSoft
 }
 
@@ -114,6 +114,21 @@ foreach bterm [$block getBTerms] {
 puts "place: [llength $direct] ports drive or are driven by one flop and keep no buffer"
 set_dont_touch [get_nets $direct]
 buffer_ports -inputs -outputs
+if {[info exists ::env(REGION_PORT_CELLS)]} {
+  set stage2 [$block findRegion stage2]
+  set joined 0
+  foreach bterm [$block getBTerms] {
+    if {![string match result_out_* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [$inst getRegion] eq "NULL"} {
+        $stage2 addInst $inst
+        incr joined
+      }
+    }
+  }
+  puts "place: $joined result_out port buffers join region stage2"
+}
 unset_dont_touch [get_nets $direct]
 estimate_parasitics -placement
 repair_design -case_ports
