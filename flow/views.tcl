@@ -18,7 +18,8 @@ if {[info exists ::env(VIEW_MODE)]} {
   set mode $::env(VIEW_MODE)
   read_spef $view_dir/$::env(TOP)_$corner.spef
   set ::clock_tree_built 1
-  read_sdc [expr {$mode eq "func" ? $func_sdc : "constraints/$mode.sdc"}]
+  set shift_sdc [expr {[info exists ::env(REPORT_SHIFT_SDC)] ? $::env(REPORT_SHIFT_SDC) : "constraints/shift.sdc"}]
+  read_sdc [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]
   set_propagated_clock [all_clocks]
   write_sdc $view_dir/$::env(TOP)_$mode.sdc
   exit

@@ -19,6 +19,12 @@ else ifeq ($(HANDOFF_LEVEL),$(LP))
 HANDOFF_DIR := build/handoff-lp
 HANDOFF_FLOW := $(LP_FLOW)
 HANDOFF_DB := $(LP_FLOW)/eco.odb
+else ifeq ($(HANDOFF_LEVEL),$(COMPACT))
+HANDOFF_DIR := build/handoff-compact
+HANDOFF_FLOW := $(COMPACT_FLOW)
+HANDOFF_DB := $(COMPACT_FLOW)/eco.odb
+# the shift view times the registers behind clock gates in OpenSTA too
+REPORT_SHIFT_SDC := constraints/shift_gated.sdc
 else
 $(error unknown HANDOFF_LEVEL $(HANDOFF_LEVEL))
 endif
@@ -142,7 +148,7 @@ handoff-rules:
 FLOW_LIBRARY = $(sort $(MAKEFILE_LIST) design.json README.rst $(wildcard flow/*.tcl) $(wildcard constraints/*) \
   $(wildcard tools/*) $(wildcard rtl/*) $(wildcard sim/*) $(wildcard eco/*) scripts/eco_layers.py \
   $(wildcard ghz/*.json) $(wildcard ghz/rtl/*) $(wildcard lp/*.json) $(wildcard lp/*.sv) $(wildcard lp/rtl/*) \
-  tb/let_builder_tb.sv)
+  $(wildcard compact/*) tb/let_builder_tb.sv)
 FLOW_TEST = $(HANDOFF_WORK)/flow_test
 # The 1 GHz level's floorplan copies its pins from a routed DEF: in the copy, the package's own.
 ifeq ($(HANDOFF_LEVEL),$(GHZ))
@@ -153,6 +159,11 @@ else ifeq ($(HANDOFF_LEVEL),$(LP))
 FLOW_TEST_PLACE := lp-place
 FLOW_TEST_FLOORPLAN := lp-floorplan
 FLOW_TEST_VARS = LP_DIR=$(abspath $(FLOW_TEST))/run LP_PINS_DEF=$(abspath $(HANDOFF_DIR))/layout/final.def
+else ifeq ($(HANDOFF_LEVEL),$(COMPACT))
+# the package's own DEF in the place of release 1.0's: its pins map onto the same die unmoved
+FLOW_TEST_PLACE := compact-place
+FLOW_TEST_FLOORPLAN := compact-floorplan
+FLOW_TEST_VARS = LP_DIR=$(abspath $(FLOW_TEST))/lp COMPACT_DIR=$(abspath $(FLOW_TEST))/run LP_PINS_DEF=$(abspath $(HANDOFF_DIR))/layout/final.def
 else
 FLOW_TEST_PLACE := place
 FLOW_TEST_FLOORPLAN := synth floorplan

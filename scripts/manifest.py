@@ -132,6 +132,11 @@ def main():
         out.append("release 1.3 is a new layout: every layer and mask is new, and the outline, the pins and the")
         out.append("abstract LEF are those of release 1.0 (sign-off's frozen check against the routed 1.0 DEF).")
         out.append("")
+    elif args.level == "let_builder_compact":
+        out.append("release 1.4 is a new layout in a smaller outline: every layer and mask is new, and every pin")
+        out.append("keeps the edge, layer and order along the edge of release 1.0 (sign-off's frozen check of")
+        out.append("pin_order and ports against the routed 1.0 DEF), while the outline and the pin positions change.")
+        out.append("")
     elif args.level != "let_builder":
         sys.exit(f"FAIL: level {args.level} has no changes/layers.txt")
     out.append("checks:")

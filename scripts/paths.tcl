@@ -19,6 +19,7 @@ foreach lib $::env(MACRO_LIBS) { read_liberty $lib }
 read_def $def
 set ::clock_tree_built 1
 set sdc [expr {$mode eq "func" && [info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/$mode.sdc"}]
+if {$mode eq "shift" && [info exists ::env(REPORT_SHIFT_SDC)]} { set sdc $::env(REPORT_SHIFT_SDC) }
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
