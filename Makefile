@@ -129,7 +129,7 @@ define stream_gds
 endef
 
 gds: $(FLOW_DIR)/final.gds
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/eco.odb
 	$(call stream_gds,$(FLOW_DIR))
 
 # hand-off views, one session a corner, the slow one last because it also writes the LEF and netlist
@@ -265,8 +265,8 @@ include scripts/handoff.mk
 include scripts/idle.mk
 
 # continuous integration: every step runs, and the last line counts them
-CI_STEPS := model-test bench-signoff eco1-bench ghz-bench lp-bench check-gates check-gates-bad place check-floorplan check-floorplan-bad equiv early
-.PHONY: ci model-test bench-signoff eco1-bench ghz-bench lp-bench $(addprefix ci-,$(CI_STEPS))
+CI_STEPS := model-test bench-signoff eco1-bench ghz-bench lp-bench compact-bench check-gates check-gates-bad place check-floorplan check-floorplan-bad equiv early
+.PHONY: ci model-test bench-signoff eco1-bench ghz-bench lp-bench compact-bench $(addprefix ci-,$(CI_STEPS))
 
 model-test:
 	python3 model/test_model.py
@@ -285,6 +285,10 @@ ghz-bench: ghz-sources
 # the release 1.3 bench on the gated rtl
 lp-bench: lp-sources
 	signoff run signoff/let_builder_lp.toml --only lock,design,bench --out build/signoff-lp-bench
+
+# the release 1.4 level's lock, design and bench: release 1.3's sources in the level's configuration
+compact-bench: lp-sources
+	signoff run signoff/let_builder_compact.toml --only lock,design,bench --out build/signoff-compact-bench
 
 ci:
 	@passed=0; failed=0; failures=""; \
