@@ -470,9 +470,51 @@ within the limit at every sink, the macro pins behind their gates included: 36.2
 28.3 ps at TT and 25.9 ps at FF by the project's clock check (run lp3), with insertion at most
 230.9 ps at SS. Placed timing at SS was +29.2 ps before the tree, and the sign-off gave +57.9 ps
 setup and +10.6 ps hold. The worst path of each group, the gates' enables as a group of their
-own, is in the record of run lp3. In shift, OpenSTA passes no edge through a gate whose test
-enable is held at 1, so the flow's shift timing leaves the registers behind gates out; the
-sign-off times them, and its shift slack passed at SS and FF.
+own, is in the record of run lp3. In shift, OpenSTA passes no rising edge through a gate whose
+test enable is held at 1: the kit's gate cells carry two CLK to GCLK arcs under a condition
+(falling edge only) and one without, and the timer disables the unconditioned arc wherever the
+condition ``ENA + !ENA * SE`` of another arc is constant true. The project's OpenSTA path
+report therefore left the registers behind gates untimed in shift. The layout tool keeps that
+arc, so the flow's shift repair did time them (the same shift hold of -44.6 ps before repair
+with either constraint file, on the 1.3 database), and the sign-off times them too.
+``constraints/shift_gated.sdc`` holds ``scan_en`` on the scan flops' SE pins alone, so that
+OpenSTA times the gated registers as well (on the 1.3 database, hold +10.1 ps at FF and +34.9 ps
+at SS over 14,728 checks that it did not make before); release 1.4's path report and hand-off
+views read it.
+
+Release 1.4: area recovery
+--------------------------
+
+Level ``let_builder_compact`` lays release 1.3's sources out anew in a die of 148.788 by
+223.182 um, 80% of the released outline (*let_builder specification*, sections Release 1.4
+outline and Release 1.4 floorplan). ``make compact-gds`` builds it with the stages of 1.0 in
+``build/compact/flow``. Its settings, in ``compact/settings.mk`` (floorplan and placement) and
+``compact/late.mk`` (tree and ECO), switch on code in the shared scripts that the released levels
+never set, so 1.0 to 1.3 rebuild unchanged; the 1.0 ``final.def`` built after the last of those
+changes (commit 2c14558) equals the one built before them.
+
+The floorplan script keeps the macro rows and pairs and takes the lost height from the middle
+band. ``FLOORPLAN_QUEUE_EAST`` puts the queue halo to halo against the east payload pair, which
+leaves a 14.49 um pin channel on its west side. ``FLOORPLAN_PIN_MAP`` maps every pin from the
+routed 1.0 DEF by rank along its edge (``flow/pin_map.tcl``): the result bus moves down 14.016 um,
+a multiple of the M4 and M6 track pitches, the north pins move 8.784 um west by whole M5
+tracks with the spacing closed up where a pin would leave the edge (55 pins), and the stream
+pins move under the queue. ``SPARE_GRID`` sets the spare grid to 16 by 24.
+
+Four changes came out of the runs (records c1 to c3):
+
+* The inverter and port buffer of every ``result_out`` bit join the stage 2 region
+  (``REGION_PORT_CELLS``), and the partial blockage over the stage regions is 35%
+  (``STAGE_DENSITY``). Outside the fence they sat at its inner edge, each bit crossed the
+  region three times, and global routing left 115 gcell edges over its reserve there (run c1).
+* The clock stage measures the 2 um between a gate and its single buffer from the gate's far
+  side (``CLOCK_GATE_CLEARANCE``), since an ``ICGx8DC`` is 2.6 um wide.
+* The ECO stage's pin-access session keeps two moved clock cells from landing on one spot
+  (``ECO_SEPARATE_MOVES``), and moves a clock cell that abuts its driver on a net above the leaf
+  level 2 um clear unless a fixed cell or the row's end is there (``ECO_SEPARATE_JOINS``). In
+  run c2 a gate and its leaf buffer abutted, the router joined them on M2, and rule (a) failed.
+* A level's GDS is streamed again whenever its ECO database is rebuilt.
+
 
 GDS and views
 -------------

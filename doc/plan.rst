@@ -548,7 +548,8 @@ south pair channels       2,177     payload write data                      100 
 pocket above the queue    1,009     pack result entries                     600       59%
 queue pin channel         603       pack queue read and write data          270       45%
 stream strip              622       stream output registers                 120       19%
-stage 1 and 2 regions     893 each  result registers and their gates        230 each  26%
+stage 1 region            893       result registers and their gates        230       26%
+stage 2 region            893       registers, inverters, port buffers      265       30%
 ========================  ========  ======================================  ========  ========
 
 Six lanes take about 1,700 um2 placed and do not fit the narrower band beside the walker and

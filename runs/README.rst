@@ -191,6 +191,45 @@ says otherwise. A record of each run that decided something is in this folder.
      - 11 edges over the reserve, none over capacity
      - 0
      - 40,520
+   * - c1
+     - b8fdd7c, release 1.4 level, first floorplan
+     - whole sign-off of let_builder_compact, FAIL: record only (no row yet); own rule (a) failed
+       on 11 wires
+     - 6
+     - 31,263 (sign-off count)
+     - 42,666
+     - +56.5 (SS, routed, extracted)
+     - 0
+     - +9.1 (FF)
+     - 138 edges over the reserve (115 after repair), 3 tracks at most, none over capacity
+     - 0
+     - 32,178
+   * - c2
+     - not committed as run: c1 with the stage 2 port cells in their region, the 35% stage
+       blockage and the separation of moved clock cells, which 5644838 holds with two more
+       settings
+     - ECO stage; own rule (a) failed on 8 wires of 3 nets
+     - 6
+     - 31,263
+     - not read
+     - +38.1 (flow, after the ECO stage)
+     - 0
+     - +7.7 (flow)
+     - 11 edges over the reserve (10 after repair), 1 track, none over capacity
+     - 0
+     - 32,178
+   * - c3
+     - 2c14558, release 1.4 level
+     - whole sign-off of let_builder_compact, PASS, every own check passed
+     - 6
+     - 31,263 (sign-off count)
+     - 42,519
+     - +64.8 (SS, routed, extracted)
+     - 0
+     - +8.2 (FF)
+     - 16 edges over the reserve (12 after repair), 1 track, none over capacity
+     - 0
+     - 32,178
 
 Records
 -------
@@ -212,3 +251,6 @@ Records
 * *lp2: a clock net above the leaf level without M5 to M7 wire* (``lp2_clock_rule.rst``)
 * *lp3: release 1.3 with the clocks gated* (``lp3_release_1.3.rst``)
 * *Release 1.3* (``release_1.3.rst``)
+* *c1: the first floorplan of release 1.4* (``c1_first_compact_floorplan.rst``)
+* *c2: the stage 2 port cells in their region* (``c2_stage_port_cells.rst``)
+* *c3: release 1.4 in the 80% outline* (``c3_release_1.4.rst``)

@@ -41,6 +41,27 @@ let_builder_1ghz,setup_slack_ns,0.050323
 let_builder_1ghz,synth_cells,32739
 let_builder_1ghz,timed_endpoints,39110
 let_builder_1ghz,wire_length_um,451961
+let_builder_compact,bench_descent_cycles,7
+let_builder_compact,bench_sibling_stall_cycles,0
+let_builder_compact,bench_stream_gap_cycles,1
+let_builder_compact,bench_workload_cycles,3618
+let_builder_compact,bench_workload_end_ns,4292
+let_builder_compact,bench_workload_flits_sent,1862
+let_builder_compact,bench_workload_nodes_tested,816
+let_builder_compact,bench_workload_start_ns,36
+let_builder_compact,cell_area_um2,6253.22
+let_builder_compact,core_area_um2,32178.3
+let_builder_compact,die_area_um2,33206.8
+let_builder_compact,excepted_endpoints,324
+let_builder_compact,exceptions,6
+let_builder_compact,hold_slack_ns,0.008155
+let_builder_compact,max_delays_ns,1.176
+let_builder_compact,period_ns,1.176
+let_builder_compact,power_mw,39.1554
+let_builder_compact,setup_slack_ns,0.064836
+let_builder_compact,synth_cells,31263
+let_builder_compact,timed_endpoints,39218
+let_builder_compact,wire_length_um,422645
 let_builder_eco1,bench_descent_cycles,7
 let_builder_eco1,bench_sibling_stall_cycles,0
 let_builder_eco1,bench_stream_gap_cycles,1
