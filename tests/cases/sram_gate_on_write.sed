@@ -1,0 +1,1 @@
+/u_gate/,/);/s/\.enable\(\s*\)(enable)/.enable\1(write)/
