@@ -48,7 +48,7 @@ compact-checks: lp-sources
 	$(MAKE) --no-print-directory compact-check-floorplan || failed="$$failed compact-check-floorplan"; \
 	$(MAKE) --no-print-directory compact-check-floorplan-bad || failed="$$failed compact-check-floorplan-bad"; \
 	$(MAKE) --no-print-directory compact-equiv || failed="$$failed compact-equiv"; \
-	for check in check-gates check-gates-bad check-gates-survivors check-counters check-counters-bad check-gate-tree check-gate-tree-bad; do \
+	for check in check-gates check-gates-bad check-gates-survivors check-counters check-counters-bad check-gate-tree check-gate-tree-bad lp-equiv-wrapper lp-equiv-wrapper-bad; do \
 	  $(MAKE) --no-print-directory $$check GATES_DIR=$(COMPACT_DIR)/gates GATE_TREE_DEF=$(COMPACT_FLOW)/final.def GATE_TREE_DIR=$(COMPACT_DIR)/gate-tree \
 	    > $(COMPACT_DIR)/$$check.log 2>&1 || failed="$$failed $$check"; tail -1 $(COMPACT_DIR)/$$check.log; \
 	done; \
