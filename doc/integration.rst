@@ -447,3 +447,79 @@ The block's Liberty power now follows its traffic: by the idle estimate it falls
 on the workload to 3.8 mW with no traffic, while the allowance of 27.5 mW stays as stated.
 Software cannot tell release 1.3 from 1.1 by the register bank, so the chip's version record
 must name the release.
+
+Release 1.4
+-----------
+
+Release 1.4 (level ``let_builder_compact``) is release 1.3 in a die of 148.788 by 223.182 um
+(33,207 um2), 80% of the released 41,510 um2, so the chip's floorplan gains 8,303 um2. Function,
+ports, registers, budgets, cycle timing at 850 MHz, the clock gates and the register map are
+those of release 1.3. Every pin keeps its edge, its layer and its order along the edge of
+release 1.0 (sign-off's frozen check of ``pin_order`` and ``ports`` against the routed 1.0
+DEF), while the outline and the pin positions change. ``make handoff
+HANDOFF_LEVEL=let_builder_compact`` builds the package in ``build/handoff-compact``. Figures
+below are from that package and from the layout of run c3.
+
+==========================  ====================================  ====================================
+pin group                   release 1.4                           release 1.0 to 1.3
+==========================  ====================================  ====================================
+result bus, west and east   y 94.352 to 126.992 um, M4 and M6     y 108.368 to 141.008 um, the same
+                            alternating, 1.0's spacing            layers and spacing
+north pins, M5              x 0.732 to 147.996 um; moved 8.784    x 0.732 to 165.564 um
+                            um west, 55 pins at the ends closed
+                            up to two tracks
+clock pins, north           x 30.252 um (core) and 47.436 um      x 39.036 and 56.220 um
+                            (fabric)
+stream pins, south, M5      x 67.788 to 93.228 um, under the      x 58.620 to 84.060 um
+                            queue, 1.0's spacing
+reserved M7 tracks          465, one in five, first at x 0.144    520
+                            um from the west edge
+==========================  ====================================  ====================================
+
+The chip must redo the block's slot in its floorplan, the nets to the block's pins (each net
+keeps its edge, layer and neighbours, so only lengths and positions change), the route guides on
+the reserved M7 tracks over the block, and the supply connection to the block's new straps:
+
+======  =====  =======================================  ==========================================
+layer   net    straps                                   place
+======  =====  =======================================  ==========================================
+M9      VDD    7, 1.6 um wide, 21.6 um apart            first at x 7.772 um, from y 1.071 to 220.329 um
+M9      VSS    7, 1.6 um wide, 21.6 um apart            first at x 5.172 um, from y 1.071 to 220.329 um
+M8      VDD    21, 0.288 um wide, 10.8 um apart         x 7.772 to 138.972 um, first at y 1.833 um
+M8      VSS    21, 0.288 um wide, 10.8 um apart         x 5.172 to 136.372 um, first at y 1.449 um
+======  =====  =======================================  ==========================================
+
+The chip must take again:
+
+==============================  ================================================================
+item                            release 1.4 against release 1.3
+==============================  ================================================================
+GDS, routed DEF, database,      new layout in the new outline; every mask changes
+netlist, SPEF of each corner
+abstract LEF                    148.788 by 223.182 um, 1,827 signal pins and the supply pins,
+                                M1 to M6 blocked over the die, the reserved M7 tracks open
+timing models at SS, TT, FF     new. Result bus at SS: west setup at most 49.3 ps, hold at most
+                                114.1 ps, east clock to output 365.8 to 504.3 ps; at FF: setup
+                                at most -15.2 ps, hold at most 94.1 ps, clock to output 206.1
+                                to 261.6 ps
+SDC of both modes               release 1.3's constraints with the new tree's budgets; the shift
+                                SDC holds ``scan_en`` on the scan flops' SE pins, so that
+                                OpenSTA times the registers behind clock gates in shift
+core clock insertion            mean 221.6 ps at SS (232.1 in release 1.3), 167.4 ps at TT
+                                (174.0), 137.5 ps at FF (142.2); min to max 208.9 to 231.8 ps
+                                at SS
+power                           39.16 mW at TT on the workload (39.25), 30.71 mW of it in the
+                                macros, the specification's 27.5 mW allowance included; idle
+                                estimate 31.2 mW (3.7 mW Liberty), the project's own figure
+static drop                     3.5 mV, 0.50% (3.8 mV, 0.54%), with ideal supplies on the M9
+                                pins
+scan                            eight chains of 1,085 flops on the same ports, stitched by
+                                location in the new placement, so the order along each chain
+                                is new and test patterns must be made again
+==============================  ================================================================
+
+The chip keeps the function, the registers and the register map, the port budgets, the clocks,
+resets and modes, the scan ports and chain lengths, and the test rules of release 1.3. The
+block's own skew is 36.8 ps at SS (run c3, the project's clock check), with the macro clock pins
+behind their gates counted. Software cannot tell release 1.4 from 1.3 or 1.1 by the register
+bank, so the chip's version record must name the release.
