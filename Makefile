@@ -40,11 +40,12 @@ export REPORT_SHIFT_SDC
 .PHONY: all synth floorplan grid place cts route eco gds views signoff signoff-slack routed-picture early equiv check-floorplan check-floorplan-bad picture clean FORCE
 all: place
 
-# stamps: a stage reruns when the content of its inputs changes
+# stamps: a stage reruns when the content of its inputs changes. The new stamp takes a name of
+# its own shell, because the streams of make signoff check the shared stages' stamps side by side.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) | sha256sum | cut -c1-64 > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+	@new=$@.new.$$$$; sha256sum $(1) | sha256sum | cut -c1-64 > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
 SYNTH_INPUTS := $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk
