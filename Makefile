@@ -149,6 +149,7 @@ include lp/lp.mk
 include lp/gates.mk
 include lp/gate_tree.mk
 include lp/equiv_rtl.mk
+include lp/equiv_units.mk
 include compact/compact.mk
 
 # sign-off of each level with the own checks on its layout; every step runs, and any failure

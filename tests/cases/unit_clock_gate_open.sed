@@ -1,0 +1,1 @@
+s/\.ENA (enable)/.ENA (1'b1)/

@@ -1,0 +1,1 @@
+/u_square_gate (/,/);/s/valid\[4\]/valid[3]/

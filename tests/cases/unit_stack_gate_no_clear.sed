@@ -1,0 +1,1 @@
+/u_gate (/,/);/s/~rst_n | clear | push/~rst_n | push/

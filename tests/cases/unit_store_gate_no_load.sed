@@ -1,0 +1,1 @@
+/u_load_gate (/,/);/s/load_accept | ~rst_n/~rst_n/
