@@ -29,6 +29,36 @@ obstacle. The spoiled case (``lp-equiv-rtl-bad``, the clear term taken off one c
 enable) was undecided as well, so the check has not been seen to catch a fault. Both stay in as
 listed misses.
 
+A second route compared the changed units one at a time (``make lp-equiv-units``, 10 min 5 s):
+each 1.3 unit synthesized with the SRAM wrappers as boxes, proved against its own RTL and
+against the 1.1 unit with the lane stages held, with ``scan_en`` at 0 (the 1.1 unit gets it as an
+unread input, because the tool refuses a port that one side lacks) and the group gates as
+enables:
+
+==============================  ===========================  ======================  ==============
+unit                            against the 1.1 unit         against its own RTL     spoiled case
+==============================  ===========================  ======================  ==============
+clock gate, ICGx4 and ICGx2     EQUIVALENT, 1.4 and 1.3 s    EQUIVALENT              NOT-EQUIVALENT
+status                          EQUIVALENT, 1.6 s            EQUIVALENT              NOT-EQUIVALENT
+stack                           EQUIVALENT, 1.4 s            EQUIVALENT              NOT-EQUIVALENT
+store                           EQUIVALENT, 1.7 s            EQUIVALENT              NOT-EQUIVALENT
+register bank                   EQUIVALENT, 1.7 s            EQUIVALENT              NOT-EQUIVALENT
+lane                            EQUIVALENT, 13.5 s           EQUIVALENT, 78.1 s      NOT-EQUIVALENT
+walker                          EQUIVALENT, 1.7 s            EQUIVALENT              NOT-EQUIVALENT
+pack                            INCONCLUSIVE, 157.9 s        EQUIVALENT, 4.5 s       NOT-EQUIVALENT
+pack, 1.1 entries as registers  INCONCLUSIVE, 281.6 s        EQUIVALENT, 4.3 s       not run
+top, changed units as boxes     EQUIVALENT, 9.8 s            EQUIVALENT, 3.7 s       NOT-EQUIVALENT
+==============================  ===========================  ======================  ==============
+
+Each spoiled case takes one enable term off a gate of that unit, or crosses or shifts the lane
+valid bits, and ``make lp-equiv-units-bad`` passes only if every one ends NOT-EQUIVALENT. With the
+pack's entries written as registers of each entry on the 1.1 side (``lp/pack_entries.patch``,
+itself not proved equal to the plain 1.1 pack) every register paired, but the 17 pack gates had
+no partner, and the job again ended with no answer, also with the reset named. So the chain of
+unit proofs is broken at pack, ``lp-equiv-units`` fails and is a listed miss, and the lane
+stages' hold itself rests on the specification's argument. The top run compares with
+``control_rule: off``, so crossings and glitches are not checked there.
+
 The gate in front of each macro clock is argued apart by a proof of its own
 (``make lp-equiv-wrapper``, a formal proof with the open tools, since the equivalence tool left
 the wrapper undecided: it takes the memory model's x after a cycle without a read as a value,
