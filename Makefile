@@ -154,9 +154,11 @@ include compact/compact.mk
 
 # sign-off of each level with the own checks on its layout; every step runs, and any failure
 # fails the target. make signoff signs off release 1.0 first, since every later level reads its
-# routed DEF, and then the other four in three streams side by side, one sign-off each at a time.
+# routed DEF, and then the other four in two streams side by side, one sign-off each at a time.
+# 1.1 leads its stream, because the 1.3 idle estimate reads its routed DEF.
+# Three whole sign-offs at once ran the machine's 47 GB out of memory.
 SIGNOFF_LEVELS := let_builder let_builder_eco1 let_builder_1ghz let_builder_lp let_builder_compact
-SIGNOFF_STREAMS := let_builder_eco1,let_builder_1ghz let_builder_lp let_builder_compact
+SIGNOFF_STREAMS := let_builder_eco1,let_builder_compact let_builder_lp,let_builder_1ghz
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff-let_builder: $(FLOW_DIR)/final.gds
 	@failed=""; \
