@@ -254,3 +254,5 @@ Records
 * *c1: the first floorplan of release 1.4* (``c1_first_compact_floorplan.rst``)
 * *c2: the stage 2 port cells in their region* (``c2_stage_port_cells.rst``)
 * *c3: release 1.4 in the 80% outline* (``c3_release_1.4.rst``)
+* *lp4: the items carried from release 1.3* (``lp4_carried_items.rst``)
+* *Release 1.4* (``release_1.4.rst``)
