@@ -14,31 +14,55 @@ Verdicts
 =========================================  ===================================================
 run                                        verdict
 =========================================  ===================================================
-release run of let_builder_eco2            SIGNOFF PASS with the release bars: 30 passed,
-(``--release``), commit d9a3b39            lock (3 of 3), frozen (10 of 10), goals (9 of 9)
-                                           and record (23 of 23) included, nothing open or not
-                                           run, in 35 min 50 s (beside the clean-clone run)
+release run of let_builder_eco2            SIGNOFF PASS with the release bars: 30 passed, lock
+(``--release``), commit afb2a7b            (3 of 3), frozen (10 of 10), goals (9 of 9) and
+                                           record (23 of 23) included, nothing open or not
+                                           run, in 19 min 5 s on a quiet machine; every figure
+                                           equals the release run's at d9a3b39 but the
+                                           simulator's time
+release run of let_builder_eco2            SIGNOFF PASS with the release bars: 30 passed, lock
+(``--release``), commit d9a3b39            (3 of 3), frozen (10 of 10), goals (9 of 9) and
+                                           record (23 of 23) included, nothing open or not
+                                           run, in 35 min 50 s (beside a clean-clone run); its
+                                           29 inputs equal those of the clean-clone run at
+                                           afb2a7b but for the GDS
+``make signoff SIGNOFF_FLAGS=--release``   let_builder: SIGNOFF PASS, 28 passed;
+from a clean clone, commit afb2a7b         let_builder_eco1, let_builder_1ghz, let_builder_lp,
+                                           let_builder_compact and let_builder_eco2: SIGNOFF
+                                           PASS, 29 passed each; every report a release run
+                                           with nothing not run; every own check passed on the
+                                           six layouts and each spoiled case failed, among
+                                           them the 1.5 floorplan check, the lane hold
+                                           checker, the REVISION sections on the 1.5 and 1.4
+                                           RTL, the equivalence with the 1.5 RTL and its
+                                           failure against the 1.4 RTL at ahb_hrdata, and the
+                                           hand-off packages of 1.4 (166 files) and 1.5 (168
+                                           files, LEF equal to 1.4's but for its first line),
+                                           each with its tree clean and its LEF and Liberty
+                                           checks PASS; 151 min 33 s, 1.0 first and then two
+                                           streams; at most 36.7 of the machine's 47 GB in
+                                           use. The final DEFs of 1.0, 1.1, 1.3, 1.4 and 1.5
+                                           equal those built in the project; the project's
+                                           build folder on this machine holds no 1.2 DEF, so
+                                           that one was not compared. The clone lies outside
+                                           the project's folder, so the lock check had nothing
+                                           to compare
 own checks of the 1.5 level, layout of     every one passed, each spoiled case failed (record
 run e2 (commits 6939e68 to d9a3b39)        e2 and below)
 hand-off of let_builder_eco2               167 files, LEF check PASS, Liberty checks PASS
 (``make handoff``), layout of run e2,      (worst optimism 0.99 ps at SS, 0.20 ps at FF), rule
 commit 056ca57 with the hand-off changes   check 0 of 3 failed; the LEF equals release 1.4's
-not yet committed                          but for its first line; the tree was not clean
-CI (``.ci/run``) on a fresh clone with     13 passed, 0 failed, in 31 min 3 s beside the two
-an empty HOME, commit 2fc9652              streams of the clean-clone run; the 1.5 bench step
-                                           took 287 s there. Not timed on a quiet machine; the
-                                           step list has as many bench steps as at release 1.4,
-                                           whose CI landed in 1,017 s
-``make signoff SIGNOFF_FLAGS=--release``   not finished in this session. When it was stopped
-from a clean clone, commit d9a3b39         (about 95 minutes in): let_builder SIGNOFF PASS, 28
-                                           passed, with its own checks; let_builder_eco1
-                                           SIGNOFF PASS, 29 passed, with its own checks;
-                                           let_builder_compact SIGNOFF PASS, 29 passed, its own
-                                           checks still running; let_builder_lp's stages
-                                           running; let_builder_1ghz and let_builder_eco2 not
-                                           reached. The final DEFs of 1.0, 1.1 and 1.4 equal
-                                           the project's. Release 1.5 is not yet signed off by a
-                                           clean build
+not yet committed                          but for its first line; the tree was not clean.
+                                           Made again from a clean tree in the clean-clone run
+                                           above
+CI (``.ci/run``) on a fresh clone with an  13 passed, 0 failed, in 31 min 3 s beside the two
+empty HOME, commit 2fc9652                 streams of a clean-clone run; the 1.5 bench step
+                                           took 287 s there
+CI of the landing of commit afb2a7b        passed, in 836 s (13 min 56 s), within the 20
+                                           minutes
+an earlier clean-clone run, commit         stopped with its session about 95 minutes in, after
+d9a3b39                                    SIGNOFF PASS for 1.0, 1.1 and 1.4; superseded by
+                                           the run at afb2a7b
 =========================================  ===================================================
 
 What changed
