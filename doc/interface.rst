@@ -4,9 +4,11 @@ let_builder interface
 This manual gives what is seen at the ports and registers of ``let_builder``. Release 1.2, the
 1 GHz speed grade, has the ports, pins, budgets and registers of release 1.1; only the core
 clock's period differs. Release 1.3, the clock-gated 850 MHz block, has the ports, pins,
-budgets, registers and cycle timing of release 1.1 exactly; only its power differs. Formats of
-records, beats and flits, the opening test and the walk are given in the specification
-(*let_builder specification*, sections Formats, Opening test and Walk). ``LANES`` is 6.
+budgets, registers and cycle timing of release 1.1 exactly; only its power differs. Release 2.0,
+the 2,048-node derivative, has the ports, budgets and cycle timing of release 1.5 and differs
+where section Release 2.0 says. Formats of records, beats and flits, the opening test and the
+walk are given in the specification (*let_builder specification*, sections Formats, Opening test
+and Walk). ``LANES`` is 6.
 
 Ports
 -----
@@ -129,7 +131,8 @@ offset   register          type  fields
                                  from release 1.1 ERRORS, are held at zero. Both are taken by
                                  the core only between passes
 0x008    ``STATUS``        RO    0 pass in the walker or pack, 1 tree loaded, 2 loading,
-                                 3 core in reset, 26:16 loaded node count
+                                 3 core in reset, 26:16 loaded node count (27:16 in
+                                 release 2.0)
 0x00C    ``ERRORS``        RO    4:0 OR of the error flags recorded since the core reset
                                  (release 1.1: or since the core's clear bit last fell),
                                  5 credit_overflow
@@ -140,8 +143,9 @@ offset   register          type  fields
 0x01C    ``ISSUE_STALLS``  RO    cycles in which the current group had a child left to issue
                                  and the walker did not issue it
 0x020    ``REVISION``      RO    from release 1.5: 15:8 major and 7:0 minor release number,
-                                 0x0105 in release 1.5, 31:16 zero. Set by metal. Earlier
-                                 releases read zero here, as at every unlisted address
+                                 0x0105 in release 1.5 and 0x0200 in release 2.0, 31:16
+                                 zero. Set by metal. Earlier releases read zero here, as at
+                                 every unlisted address
 =======  ================  ====  =========================================================
 
 REVISION (release 1.5)
@@ -212,6 +216,30 @@ From release 1.5 software reads ``REVISION`` (0x020) once before the sequence:
 - 0x0105 or more (major 1 and minor 5 or more, or a later major): the clear holds ERRORS at
   zero, so step 2 needs no bound. A read of ERRORS issued 60 ns or more after the write of 0x3
   that is not zero is a fault of the block.
+
+Release 2.0
+-----------
+
+Release 2.0 (level ``let_builder_2k``) stores 2,048 nodes. Its ports, pins' edges and order,
+budgets, clocks and register map are release 1.5's, with these differences:
+
+=======================  ====================================================================
+item                     release 2.0
+=======================  ====================================================================
+node load                beats at addresses 0 to 2,047, until ``load_last`` or the 2,048th
+                         beat, which ends the load as if flagged
+test record 127:114      internal node: child base in 124:114 (11 bits), 127:125 ignored.
+                         Release 1.x ignores bit 124, so the tree-build block must write it
+output flit              node address in 20:10, reserved 31:21
+STATUS                   loaded node count in 27:16, up to 2,048
+``REVISION``             0x0200
+=======================  ====================================================================
+
+Software tells the capacity from ``REVISION`` bits 15:8: 1 means 1,024 nodes (release 1.5) and
+2 means 2,048. Zero means release 1.4 or earlier, with 1,024 nodes. A tree of at most 1,024
+nodes whose internal records have bit 124 clear gives the same streams on release 1.5 and
+release 2.0, with bit 20 of every flit's node address zero. Loads keep one beat a cycle and
+``load_ready`` keeps its rules, so a load of N beats takes as long as in release 1.5.
 
 Where requests meet
 -------------------
@@ -289,6 +317,25 @@ Where requests meet
      - zero, as in every release
    * - read at 0x020 on a release 1.0 to 1.4 block
      - zero: the release is 1.4 or earlier, and the clearing sequence keeps its bounded wait
+   * - core reset after an even beat of a load and before the odd one (release 2.0)
+     - the held beat is dropped with the rest of the domain's state and is never written. No
+       tree is loaded, and the next load starts at address 0
+   * - ``load_last`` on an even address (release 2.0)
+     - the beat is written in the cycle after it is taken, with the odd half of its word zero.
+       The count is the address plus one (2,047 for a last beat at 2,046)
+   * - ``load_last`` on an odd address (release 2.0)
+     - the beat completes its pair, which is written in the cycle after it (a count of 2,048
+       for a last beat at 2,047)
+   * - 2,048 beats without ``load_last`` (release 2.0)
+     - the 2,048th beat, at address 2,047, ends the load as if flagged. The count is 2,048
+   * - pass ready while an even beat is held (release 2.0)
+     - the store is loading, so the pass waits for the beat with ``load_last``
+   * - child base or last child at 2,047 (release 2.0)
+     - in range when the tree holds 2,048 nodes, a ``child_range`` error otherwise
+   * - last child at 2,048 (release 2.0)
+     - a ``child_range`` error in every tree
+   * - read of REVISION on a release 2.0 block
+     - 0x0200 in every case in which release 1.5 returns 0x0105
    * - fabric reset while CONTROL.clear is set (release 1.1)
      - CONTROL returns to zero, and the core drops its clear bit at the first edge at which the
        walker is idle and the synchronizer shows the zero. Flags recorded after that edge stay set

@@ -16,9 +16,10 @@ The block is one level, ``let_builder``, closed flat on ASAP7 at 850 MHz, with a
 placed instances and ten SRAM macros. Release 1.1 changes one register behaviour by a metal-only
 ECO, and release 1.2 is a 1 GHz speed grade of release 1.1 (sections Release 1.1 and
 Release 1.2). Release 1.5 adds a REVISION register by a functional ECO on the routed release
-1.4 database (section Release 1.5). The level is flat, so the sign-off command's timing is
-the flat timing of the block. Ports and registers are specified in the interface manual
-(*let_builder interface*).
+1.4 database (section Release 1.5). Release 2.0 is a derivative of release 1.5 with a store
+of 2,048 nodes, laid out afresh (section Release 2.0). The level is flat, so the sign-off
+command's timing is the flat timing of the block. Ports and registers are specified in the
+interface manual (*let_builder interface*).
 
 Units
 -----
@@ -977,6 +978,229 @@ The budget of an ECO is the routed figure of each region plus what the change ad
 the placer's density of 62%. Release 1.5 adds about 4 um2 padded (35 cells), in the north pair
 channels and the north gap beside the bank, where the routed 1.4 layout leaves 35% and 9% of the
 rows free under 62%. The level's run record gives the density of each region after the ECO.
+
+Release 2.0
+-----------
+
+Release 2.0 (level ``let_builder_2k``) is the first derivative of the product. The chip's next
+version holds twice as many tree nodes in each domain, so the node store grows from 1,024 to
+2,048 nodes in macros of twice the word width, and node addresses grow from 10 to 11 bits. The
+block starts from the release 1.5 sources and is laid out afresh in an outline of its own.
+Everything that this section does not change stays as release 1.5 has it: ``LANES`` of 6, the
+opening test, the walk, pack, the queue and stack macros, the result pipe, the register bank,
+the clocks, modes, ports, budgets and every target of the requirements. What software and the
+chip see at the ports and registers is in the interface manual (*let_builder interface*,
+section Release 2.0).
+
+The sources are release 1.5's copied to ``build/derivative/src`` with the release 2.0 patch
+series of ``derivative/`` applied, one patch for each change to the RTL and one to the bench.
+The 256x256 macro sits behind its own wrapper, ``let_sram_256x256``, beside the other wrappers,
+and the project's simulation model of it stands beside the other models.
+
+Store macros
+~~~~~~~~~~~~
+
+============  ====================  =====  ====================  ==================================
+use           macro                 count  instance              address
+============  ====================  =====  ====================  ==================================
+test records  ``fakeram7_256x256``  4      ``u_store`` record    bank [10:9], word [8:1], half [0]
+payloads      ``fakeram7_256x256``  4      ``u_store`` payload   same address as the record
+peer queues   ``fakeram7_64x256``   1      ``u_pack`` queue      as release 1.5
+stack         ``fakeram7_64x28``    1      ``u_walker`` stack    as release 1.5
+============  ====================  =====  ====================  ==================================
+
+Each store word holds two nodes: the even node in bits 127:0 and the odd node in bits 255:128.
+The macro is 33.25 by 84.0 um, with 523 signal pins on one edge (M4), read data in the lower
+and write data in the upper half of that edge, and it has no write mask. Its timing and its
+clock energy equal those of the 256x128 macro, so the macro allowance of section `Power`_
+(3 mW a macro) is unchanged.
+
+Node load
+~~~~~~~~~
+
+A load writes beats at consecutive addresses from 0 until the beat flagged last, or until the
+2,048th beat (address 2,047), which ends the load as if flagged. The loaded node count is the
+number of beats, from 1 to 2,048 (12 bits). The store takes one beat a cycle, and
+``load_ready`` keeps its release 1.5 rules.
+
+The macro writes whole words, so a word is written only when both of its nodes are in hand.
+The store holds an even beat, record and payload, in the pairing register, and writes the pair
+in the cycle after its odd beat. A beat reaches a macro as follows:
+
+=================================  ==========================================================
+beat taken                         macro access, in the cycle after the beat
+=================================  ==========================================================
+even address, not last             none. The beat is held in the pairing register
+odd address                        record and payload of bank [10:9] write word [8:1] with
+                                   the beat in 255:128 and the held beat in 127:0
+even address with ``load_last``    record and payload of its bank write its word with the
+                                   beat in 127:0 and zero in 255:128
+=================================  ==========================================================
+
+A load of N beats therefore writes each of the two stores ceil(N/2) times. The 2,048th beat is
+odd and completes its pair. A load that ends on an even address is written in the cycle after
+its last beat, as every other load is, and nothing is written in a later cycle, so no write
+meets the first read of a pass.
+
+A core reset between an even beat and its odd beat drops the held beat, which is never written.
+The store then holds no tree, and the next load starts at address 0. Words written before the
+reset keep their contents but belong to no tree. A pass that is ready while a beat is held
+waits for ``load_last``, because the store is loading, as in every release.
+
+Reads and pipeline
+~~~~~~~~~~~~~~~~~~
+
+The walker's record read and pack's payload read enable only the macro of bank [10:9], at word
+[8:1]. Address bit 0 is registered with the bank bits, and the read selects its half by it
+after the macro and before the bank mux. Both selects sit in the data stage (cycle 3 of
+section `Pipeline`_), so the pipeline keeps its eight stages and ``descent_cycles`` stays 7.
+The half select adds one two-input mux level between the macro's output and the record
+register. A register after the half select is allowed if timing needs it; it would change
+``descent_cycles`` to 8 and would be entered here with its reason.
+
+Node formats
+~~~~~~~~~~~~
+
+Node addresses are 11 bits everywhere. These fields change:
+
+=======================  =================================================================
+format                   release 2.0
+=======================  =================================================================
+test record 127:114      leaf: bucket pointer (14 bits, as before). Internal node: child
+                         base in 124:114, 127:125 ignored
+stack entry              next child 10:0, children left 13:11, open-peer mask from bit 14
+                         (20 of the macro's 28 bits at ``LANES`` 6)
+result entry             node address and payload address of 11 bits
+output flit              node address in 20:10 (zero in an end flit), reserved 31:21
+=======================  =================================================================
+
+Release 1.x ignores bit 124 of an internal node's record, and release 2.0 reads it as child
+base bit 10, so the tree-build block must write it. A tree of at most 1,024 nodes whose
+internal records have bit 124 clear gives the same streams on both, with bit 20 of every node
+address zero.
+
+The checks of section `Walk`_ count to 2,048. ``child_range`` compares the last child with the
+12-bit loaded node count, so a child at 2,047 is in range in a tree of 2,048 nodes and a child
+at 2,048 never is. ``walk_bound`` compares the descent count with the same count, so every
+pass ends within 2,048 descents. The stack keeps its 65 places.
+
+Registers
+~~~~~~~~~
+
+STATUS carries the loaded node count in bits 27:16. ``REVISION`` reads 0x0200: major 2 names
+the 2,048-node block, so software tells the capacity from bits 15:8 (1 for 1,024 nodes, 2 for
+2,048). Its 16 bits are tie cells behind ``let_revision``, as in release 1.5, so a metal-only
+change can give the field any value. The rest of the register map is release 1.5's.
+
+Store clock gates
+~~~~~~~~~~~~~~~~~
+
+Each store macro keeps its own gate on its registered enable, as in release 1.3, and the
+enable follows the new banks. A record gate opens in the cycle after a beat that reaches the
+macro by the table of section `Node load`_, or after an issue to its bank, and a payload gate
+in the same way for pack's reads. An even beat that is not last opens no macro gate. The
+register groups of the store:
+
+=========================  =====  ==================================================
+group                      flops  gate enable
+=========================  =====  ==================================================
+load: write data, write    about  ``load_accept``, reset
+index, count, state        280
+pairing register           256    ``load_accept`` on an even address
+record register            128    ``record_read_valid``
+=========================  =====  ==================================================
+
+The pairing register has a row of its own in the gate map. The gate checker and the gate tree
+check of the level take these rules, and a spoiled store whose gates open on every beat must
+fail the gate checker.
+
+Sizes
+~~~~~
+
+=====================================  ==============================
+figure                                 release 2.0
+=====================================  ==============================
+nodes                                  2,048
+node address                           11 bits
+loaded node count, descent count       12 bits
+stack entry                            20 of 28 bits
+store macros                           eight 33.25 by 84.0 um
+macro area                             23,988 um2
+=====================================  ==============================
+
+Release 2.0 outline
+~~~~~~~~~~~~~~~~~~~
+
+The outline is a rectangle, 2 wide by 3 tall, with standard cells, taps and macros at 46% of
+the core at the floorplan, flops counted as their scan twins, as in release 1.0 (section
+`RTL freeze`_). The die goal is at most 68,000 um2. With the plan's estimate of 6,000 um2 of
+cells and about 190 um2 of taps, the core is about 65,600 um2 (209 by 314 um) in a die of about
+211 by 317 um (66,900 um2). The figures of the level's first synthesis are entered here from
+its run record.
+
+Release 2.0 floorplan
+~~~~~~~~~~~~~~~~~~~~~
+
+The core width is set by the macro rows. Records stand along the north edge and payloads along
+the south edge, each row as two facing pairs (``MY`` and ``R0`` on the north, ``R180`` and
+``MX`` on the south, read data towards the band), with the pairs flush against the core's west
+and east edges. A pair channel sees the pin edges of two macros, 1,046 pins over 84 um, twice
+release 1.5's. The channel is sized as in release 1.4, one vertical track for each pin after
+the 25% global-routing reserve, here on M3, M5 and M7 with the reserved M7 tracks taken out:
+
+=============================================  ========================
+figure                                         value
+=============================================  ========================
+vertical tracks per um (M3, M5, M7 less 1/5)   27.8 + 20.8 + 12.5 = 61.1
+after the 25% reserve                          45.8 per um
+1,046 escapes                                  22.8 um
+half-select, bank-mux and write-data cells     about 80 um2 padded, 1.0 um at 62%
+channel, with the rows of the two halos        25.0 um
+=============================================  ========================
+
+The row then takes 4 x 33.25 + 2 x 25.0 = 183.0 um, which leaves a gap of about 26 um between
+the pairs in a core of about 209 um. Four payload macros, two channels, the queue and its
+14.49 um pin channel would need about 231 um, so the queue leaves the payload row. It stands in
+the middle band just above the gap between the payload pairs, centred on it, with its pin
+channel on its west side, and the stream output registers fill the gap below it, beside the
+stream pins on the south edge. The gap is as wide as the stream pins' span in release 1.5
+(25.4 um at two M5 tracks a pin). The stack stands at the top of the band under the gap
+between the record pairs, beside the walker. The lanes fill the band between the record row
+and pack, which sits around the queue. The result bus keeps its band at mid-height, and its
+stage regions keep an eighth of the core width, within a quarter of the width of their edges.
+
+Every signal pin keeps the edge, layer and order along the edge that the routed release 1.5
+layout gives it, spread over the new edges as in release 1.4 (section `Release 1.4
+floorplan`_). The frozen check's ``pin_order`` and ``ports`` against the routed release 1.5
+layout show it.
+
+The flow is release 1.4's behind the level's own settings: scan in eight balanced chains, the
+clock tree with its gates, repair, routing, a spare grid fitted to the core at about 1% of the
+placed instances, the ECO stage for the last violations, GDS and the hand-off views. The shared
+flow scripts change only behind settings of the level, so the rebuilt databases of releases 1.0
+to 1.5 stay as they were.
+
+Release 2.0 verification
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench keeps its twelve runs. The released case files set random bits in 127:124 of
+internal records, which release 1.x ignores, so they are not valid input for release 2.0. The
+cases are made again by the reference model with the node count as its parameter (bit 124 as
+child base bit 10, bits 127:125 still random). The released trees with bit 124 of every
+internal record cleared must give release 1.5's streams on the derivative. Sections for 2,048
+nodes join the runs, as in release 1.5: a full 2,048-node load and walk, a tree whose sibling
+groups straddle every word, half and bank boundary, the cases of section `Node load`_ and of
+the interface manual's section Where requests meet, ``child_range`` and ``walk_bound`` at
+2,048, and a deep tree that fills the stack. Expected values come from this section and the
+model. The workload run walks a tree of more than 1,536 nodes, so that every bank is read and
+written, and its figures and cycle count are entered here from the bench. Power is taken on it.
+
+A proof of the store unit on its own shows that after any sequence of loads a read of an
+address below the loaded count returns the beat loaded there, in either half and bank. Eight
+whole macro models (524,288 bits) would not close by induction, so the property is stated for
+one free address held constant, with the macros cut to a model of the word that holds it. The
+proof's own file says what that leaves out. A store with a half swapped, and one that drops
+the beat at an even ``load_last``, must fail it.
 
 Protocol models
 ---------------
