@@ -697,6 +697,82 @@ R11-1 stays open for the blocks that read zero at 0x020 (releases 1.0 to 1.4): t
 the bounded wait of the clearing sequence and the chip's version record. From release 1.5 a
 block reads its release at 0x020, so software can tell it apart.
 
+Release 2.0 plan review
+-----------------------
+
+The plan of the 2,048-node derivative (records and payloads in eight 256x256 macros, two nodes
+a word, node addresses of 11 bits, REVISION 0x0200, a new outline at 46%) was read by one reader
+against the released specification, interface manual, RTL, gate checker, floorplan script, case
+generator, run records and the kit's macro views. The macro's timing and clock energy (equal to
+the 256x128's), the read margin for a half select without a new stage, the stack entry's room,
+STATUS bit 27, REVISION 0x0200 under the clearing rule, the macro allowance, insertion delay in
+a larger die and the make signoff budget were found sound. The five findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - K-1
+     - The case generator fills bits 127:124 of internal records with random values, which
+       release 1.x ignores. In release 2.0 bit 124 is child base bit 10, so about 90 internal
+       nodes of the opening and workload cases and 28 of the backpressure case read a child
+       base 1,024 higher and end in ``child_range``. The released cases do not give the same
+       streams.
+     - high
+     - the cases are made again by the model at 2,048 nodes (bit 124 meaningful, 127:125 still
+       random); the released trees with bit 124 of internal records cleared must give release
+       1.5's streams; the integration notes say that the tree-build block must write bit 124
+     - the released trees with bit 124 cleared on the 2.0 RTL against release 1.5's streams,
+       and the regenerated cases against the model (the 2.0 bench, ``make derivative-cases``)
+   * - K-2
+     - Four 256x256 payload macros (133 um), two pair channels, the queue (33.25 um) with its
+       14.49 um pin channel and the halos need about 220 um in the south row, and more with
+       channels sized for 1,046 escapes, while the 46% outline gives a core about 209 um wide.
+       Release 1.4's queue placement in that row overlaps the west pair.
+     - high
+     - the core width is derived from the macro rows first, and the queue leaves the payload
+       row for the band above the gap between the payload pairs, with the stream output
+       registers in the gap beside the stream pins
+     - the floorplan stage alone with the level's floorplan check (macro overlap, channel
+       widths, die area), ``make derivative-check-floorplan`` and its spoiled case
+   * - K-3
+     - The plan named the 2,048th beat as one that ends a load on an even address, but it is at
+       address 2,047 and completes a pair. It also described a held node written after
+       ``load_last``, a write in a later cycle that could meet the first read of a pass on bank 0.
+     - high
+     - a last beat at an even address is written in its own cycle with the odd half zero; the
+       2,048th beat completes its pair
+     - the bench's sections with ``load_last`` at 2,046 and at 2,047 and a load of 2,048 beats
+       without it, each read back by a walk; the store proof
+   * - K-4
+     - Release 1.3's gate checker expects a record and payload gate pulse one cycle after every
+       load beat, on the bank of address bits 9:8. In release 2.0 an even beat that is not the
+       last reaches no macro and the bank is bits 10:9, so the checker fails on the first even
+       beat, and opening the gate on every beat to satisfy it would break the rule that a macro
+       gate follows ``ce_in``. The gate map has no row for the pairing register.
+     - medium
+     - the specification states which beats reach a macro; the 2.0 level's gate checker takes
+       that rule and its gate map gains the pairing register's row; a spoiled store whose gates
+       open on every beat must fail
+     - the gate checker over the twelve runs of the 2.0 bench and its spoiled copy
+       (``make derivative-check-gates`` and ``derivative-check-gates-bad``); the gate tree check
+       on the 2.0 database
+   * - K-5
+     - An induction over the store with the project's macro models holds eight 256x256 macros
+       (524,288 bits) and the held beat. In release 1.3's pack proof a single 64x256 model did
+       not close within 40 minutes with any engine and closed only with the macro cut. A proof
+       that times out fails.
+     - medium
+     - the property is stated for one free address held constant, with the macros cut to a
+       model of the word that holds it, and the proof's file says what that leaves out
+     - the store proof and its two spoiled stores (``make derivative-store-proof`` and
+       ``derivative-store-proof-bad``)
+
 Surviving mutants
 -----------------
 
