@@ -17,6 +17,7 @@ set tap_distance 25
 set halo_x 1.08
 set halo_y 1.08
 set channel 15.0
+if {[info exists ::env(FLOORPLAN_CHANNEL)]} { set channel $::env(FLOORPLAN_CHANNEL) }
 set stream_strip 14.04
 set target_utilization 0.46
 
@@ -49,8 +50,10 @@ proc macros_of {master pattern} {
   }]
   lmap name [lsort -dictionary $names] { $block findInst $name }
 }
-set record_macros  [macros_of fakeram_256x128 *record*]
-set payload_macros [macros_of fakeram_256x128 *payload*]
+set store_master fakeram_256x128
+if {[info exists ::env(FLOORPLAN_STORE_MACRO)]} { set store_master $::env(FLOORPLAN_STORE_MACRO) }
+set record_macros  [macros_of $store_master *record*]
+set payload_macros [macros_of $store_master *payload*]
 set queue_macro    [macros_of fakeram7_64x256 *]
 set stack_macro    [macros_of fakeram7_64x28 *]
 if {[llength $record_macros] != 4 || [llength $payload_macros] != 4 || [llength $queue_macro] != 1 || [llength $stack_macro] != 1} {
@@ -58,6 +61,7 @@ if {[llength $record_macros] != 4 || [llength $payload_macros] != 4 || [llength 
 }
 
 set ram_width 16.72
+if {[info exists ::env(FLOORPLAN_STORE_MACRO)]} { set ram_width [microns [[$db findMaster $store_master] getWidth]] }
 set ram_height 84.0
 set pair_width [expr {[snap [expr {$ram_width + $channel}] $site_width] + $ram_width}]
 
@@ -76,7 +80,7 @@ proc place_on_track {inst x y orient direction} {
 # lay out the core for a given cell area (taps included) and return the taps' area
 proc lay_out_core {core_area {core_width 0}} {
   global block site_width row_height halo_x halo_y tap_master tap_distance die core
-  global record_macros payload_macros queue_macro stack_macro ram_width ram_height channel stream_strip pair_width east_pair
+  global record_macros payload_macros queue_macro stack_macro ram_width ram_height channel stream_strip pair_width east_pair west_pair
 
   # die 2 by 3, core one micron inside; a speed grade keeps the released die (FLOORPLAN_DIE_WIDTH)
   set margin 1.0
@@ -138,6 +142,11 @@ proc lay_out_core {core_area {core_width 0}} {
     set queue_x [snap [expr {$east_pair - 2.0 * $halo_x - 33.25}] $site_width]
   }
   set queue_y [expr {$core_y0 + $stream_strip + $halo_y}]
+  # Where the payload row has no room for the queue, FLOORPLAN_QUEUE_BAND stands it in the band
+  # over the gap between the payload pairs, clear of their halos, and the stream strip takes the gap.
+  if {[info exists ::env(FLOORPLAN_QUEUE_BAND)]} {
+    set queue_y [expr {$core_y0 + ceil(($ram_height + 2.0 * $halo_y) / $row_height - 1e-9) * $row_height}]
+  }
   place_on_track $queue_macro $queue_x $queue_y R0 1
 
   # stack in the middle band, under the gap between the record pairs
@@ -317,9 +326,14 @@ foreach cell [get_fanin -to [get_ports {stream_valid stream_lane* stream_data*}]
   set inst [$block findInst [get_full_name $cell]]
   if {$inst ne "NULL"} { lappend stream_flops $inst }
 }
+set strip_x0 [expr {[microns [$queue_box xMin]] - 10.0}]
 set strip_x1 [expr {[microns [$queue_box xMax]] + 10.0}]
 if {[info exists ::env(FLOORPLAN_QUEUE_EAST)]} { set strip_x1 [expr {$east_pair - $halo_x}] }
-make_region stream_out [list [expr {[microns [$queue_box xMin]] - 10.0}] $core_y0 $strip_x1 [expr {$core_y0 + $stream_strip}]] $stream_flops
+if {[info exists ::env(FLOORPLAN_QUEUE_BAND)]} {
+  set strip_x0 [expr {$west_pair + $pair_width + $halo_x}]
+  set strip_x1 [expr {$east_pair - $halo_x}]
+}
+make_region stream_out [list $strip_x0 $core_y0 $strip_x1 [expr {$core_y0 + $stream_strip}]] $stream_flops
 
 source flow/padding.tcl
 

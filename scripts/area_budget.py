@@ -141,6 +141,26 @@ def regions_of(components, masters, regions, rows):
     strip = regions.get("stream_out")
     if strip is None or "stage1" not in regions or "stage2" not in regions:
         fail("regions stage1, stage2 and stream_out not all in the DEF")
+    if queue[1] >= south_top:
+        # queue in the band over the gap between the payload pairs, stream strip in the gap
+        channel = 14490
+        boxes = [
+            ("stage 1 region", regions["stage1"]),
+            ("stage 2 region", regions["stage2"]),
+            ("stream strip", strip),
+            ("north gap", (records[1][2], north_bottom, records[2][0], core_y1)),
+            ("north pair channels", [(records[0][2], north_bottom, records[1][0], core_y1),
+                                     (records[2][2], north_bottom, records[3][0], core_y1)]),
+            ("south pair channels", [(payloads[0][2], core_y0, payloads[1][0], south_top),
+                                     (payloads[2][2], core_y0, payloads[3][0], south_top)]),
+            ("south gap", (payloads[1][2], core_y0, payloads[2][0], south_top)),
+            ("queue pin channel", (queue[0] - channel, queue[1], queue[0], queue[3])),
+            ("beside the queue", (queue[2], queue[1], queue[2] + channel, queue[3])),
+            ("above the queue", (queue[0] - channel, queue[3], queue[2] + channel, queue[3] + channel)),
+            ("middle band", (core_x0, south_top, core_x1, north_bottom)),
+            ("edges", (core_x0, core_y0, core_x1, core_y1)),
+        ]
+        return [(label, box if isinstance(box, list) else [box]) for label, box in boxes]
     boxes = [
         ("stage 1 region", regions["stage1"]),
         ("stage 2 region", regions["stage2"]),

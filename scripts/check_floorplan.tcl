@@ -46,8 +46,9 @@ proc macros_of {master pattern} {
   }]
   lmap name [lsort -dictionary $names] { [ord::get_db_block] findInst $name }
 }
-set records [macros_of fakeram_256x128 *record*]
-set payloads [macros_of fakeram_256x128 *payload*]
+set store_master [expr {[info exists ::env(CHECK_STORE_MACRO)] ? $::env(CHECK_STORE_MACRO) : "fakeram_256x128"}]
+set records [macros_of $store_master *record*]
+set payloads [macros_of $store_master *payload*]
 set queue [macros_of fakeram7_64x256 *]
 set stack [macros_of fakeram7_64x28 *]
 expect {[llength $records] == 4 && [llength $payloads] == 4 && [llength $queue] == 1 && [llength $stack] == 1} "ten macros found by role"
@@ -55,15 +56,31 @@ expect {[lmap m $records { $m getOrient }] eq {MY R0 MY R0}} "record macros face
 expect {[lmap m $payloads { $m getOrient }] eq {R180 MX R180 MX}} "payload macros face in pairs with read data on top (R180 MX)"
 expect {[lsort -unique [lmap m $records { [$m getBBox] yMax }]] == [list [$core yMax]] || [lsort -unique [lmap m $records { expr {[$core yMax] - [[$m getBBox] yMax] < 270} }]] == 1} "record macros on the north edge"
 expect {[lsort -unique [lmap m $payloads { [$m getBBox] yMin }]] == [list [$core yMin]]} "payload macros on the south edge"
+lassign [expr {[info exists ::env(CHECK_CHANNEL)] ? $::env(CHECK_CHANNEL) : {14.0 16.0}}] channel_low channel_high
 foreach pair {{0 1} {2 3}} {
   lassign $pair a b
   foreach row [list $records $payloads] {
     set gap [microns [expr {[[[lindex $row $b] getBBox] xMin] - [[[lindex $row $a] getBBox] xMax]}]]
-    expect {$gap >= 14.0 && $gap <= 16.0} "channel of [format %.2f $gap] um between [[lindex $row $a] getName] and [[lindex $row $b] getName]"
+    expect {$gap >= $channel_low && $gap <= $channel_high} "channel of [format %.2f $gap] um between [[lindex $row $a] getName] and [[lindex $row $b] getName]"
   }
 }
 set queue_box [[lindex $queue 0] getBBox]
 expect {[microns [expr {[$queue_box yMin] - [$core yMin]}]] >= 15.0} "queue macro raised over a strip of 14 um of rows and its halo"
+# the queue in the band over the gap between the payload pairs, clear of the payload row's halo,
+# its pin side free of macros for the channel's width
+if {[info exists ::env(CHECK_QUEUE_BAND)]} {
+  set payload_top [tcl::mathfunc::max {*}[lmap m $payloads { [$m getBBox] yMax }]]
+  set gap_low [[[lindex $payloads 1] getBBox] xMax]
+  set gap_high [[[lindex $payloads 2] getBBox] xMin]
+  expect {[$queue_box yMin] >= $payload_top + 2000} "queue macro over the payload row and its halo ([microns [expr {[$queue_box yMin] - $payload_top}]] um)"
+  expect {abs(([$queue_box xMin] + [$queue_box xMax]) - ($gap_low + $gap_high)) <= 2 * 54} "queue macro centred over the gap between the payload pairs"
+  set crowding [lmap m [concat $records $payloads $stack] {
+    set box [$m getBBox]
+    if {[$box xMax] > [$queue_box xMin] - round($::env(CHECK_QUEUE_BAND) * 1000) && [$box xMin] < [$queue_box xMin] &&
+        [$box yMax] > [$queue_box yMin] && [$box yMin] < [$queue_box yMax]} { $m getName } else continue
+  }]
+  expect {[llength $crowding] == 0} "no macro within $::env(CHECK_QUEUE_BAND) um of the queue's pin side ($crowding)"
+}
 if {[info exists ::env(CHECK_QUEUE_CHANNEL)]} {
   set west_payload [lindex $payloads 1]
   set east_payload [lindex $payloads 2]
@@ -170,6 +187,10 @@ foreach {name low high} [list stage1 [$core xMin] [expr {[$core xMin] + $quarter
 }
 set strip [$block findRegion stream_out]
 expect {$strip ne "NULL" && [microns [[lindex [$strip getBoundaries] 0] getDY]] >= 14.0} "stream output strip at least 14 um tall"
+if {[info exists ::env(CHECK_QUEUE_BAND)] && $strip ne "NULL"} {
+  set strip_box [lindex [$strip getBoundaries] 0]
+  expect {[$strip_box xMin] >= $gap_low && [$strip_box xMax] <= $gap_high} "stream output strip within the gap between the payload pairs"
+}
 
 # scan: every flop a scan flop, eight balanced chains from scan_in to scan_out
 set plain [lmap inst [$block getInsts] { if {[string match DFF* [[$inst getMaster] getName]]} { set inst } else continue }]
