@@ -1,0 +1,1 @@
+s/assign record_rdata\[bank\] = record_half ?/assign record_rdata[bank] = !record_half ?/
