@@ -158,6 +158,7 @@ include eco/eco2_bench.mk
 include derivative/derivative.mk
 include derivative/layout.mk
 include derivative/store_proof.mk
+include derivative/cases.mk
 
 # sign-off of each level with the own checks on its layout; every step runs, and any failure
 # fails the target. make signoff signs off release 1.0 first, since every later level reads its

@@ -4,6 +4,8 @@ from dataclasses import dataclass, field
 
 LANES = 6
 MAX_NODES = 1024
+# node counts of the two stores: release 1.x and the release 2.0 derivative
+CAPACITIES = (1024, 2048)
 STACK_PLACES = 65
 # younger siblings in flight when a node reaches the decide stage, six cycles after its address
 # register, with one child issued a cycle while the result buffer has room
@@ -36,6 +38,12 @@ def bits(word, low, width):
     return (word >> low) & ((1 << width) - 1)
 
 
+def address_bits(nodes=MAX_NODES):
+    if nodes not in CAPACITIES:
+        raise ValueError(f"node count {nodes} is not one of {', '.join(map(str, CAPACITIES))}")
+    return (nodes - 1).bit_length()
+
+
 # formats
 
 @dataclass(frozen=True)
@@ -46,6 +54,7 @@ class Record:
     radius_sq: int
     child_mask: int
     pointer: int
+    base_bits: int = 10
 
     @property
     def leaf(self):
@@ -57,14 +66,14 @@ class Record:
 
     @property
     def child_base(self):
-        return self.pointer & 0x3FF
+        return self.pointer & ((1 << self.base_bits) - 1)
 
     @property
     def child_count(self):
         return bin(self.child_mask).count("1")
 
 
-def unpack_record(word):
+def unpack_record(word, nodes=MAX_NODES):
     return Record(
         x=bits(word, 0, 24),
         y=bits(word, 24, 24),
@@ -72,6 +81,7 @@ def unpack_record(word):
         radius_sq=bits(word, 72, 34),
         child_mask=bits(word, 106, 8),
         pointer=bits(word, 114, 14),
+        base_bits=address_bits(nodes),
     )
 
 
@@ -111,22 +121,24 @@ def unpack_pass_beat(word):
     return Box(lo, hi, bits(word, 144, 8)), bool(bits(word, 152, 1))
 
 
-def node_flit(tag, address, record_word, payload):
-    return KIND_NODE | (tag & 0xFF) << 2 | (address & 0x3FF) << 10 | bits(record_word, 0, 72) << 32 | (payload & MASK128) << 128
+def node_flit(tag, address, record_word, payload, nodes=MAX_NODES):
+    field = address & ((1 << address_bits(nodes)) - 1)
+    return KIND_NODE | (tag & 0xFF) << 2 | field << 10 | bits(record_word, 0, 72) << 32 | (payload & MASK128) << 128
 
 
-def bucket_flit(tag, address, bucket):
-    return KIND_BUCKET | (tag & 0xFF) << 2 | (address & 0x3FF) << 10 | (bucket & 0x3FFF) << 32
+def bucket_flit(tag, address, bucket, nodes=MAX_NODES):
+    field = address & ((1 << address_bits(nodes)) - 1)
+    return KIND_BUCKET | (tag & 0xFF) << 2 | field << 10 | (bucket & 0x3FFF) << 32
 
 
 def end_flit(tag, flags):
     return KIND_END | (tag & 0xFF) << 2 | (flags & 0x1F) << 32
 
 
-def describe_flit(flit):
+def describe_flit(flit, nodes=MAX_NODES):
     kind = bits(flit, 0, 2)
     tag = bits(flit, 2, 8)
-    address = bits(flit, 10, 10)
+    address = bits(flit, 10, address_bits(nodes))
     if kind == KIND_NODE:
         return f"node tag {tag:#04x} address {address} payload {bits(flit, 128, 128):032x}"
     if kind == KIND_BUCKET:
@@ -183,13 +195,14 @@ def lanes_of(mask):
     return [lane for lane in range(LANES) if mask >> lane & 1]
 
 
-def walk(records, payloads, boxes):
+def walk(records, payloads, boxes, nodes=MAX_NODES):
     """One pass over a loaded tree.
 
     records and payloads are lists of 128-bit words at addresses 0 upwards (an
     empty list means no tree is loaded). boxes has one Box for each lane of the
-    pass, lane 0 first. Returns the streams of LANES lanes, lanes without a box
-    having none.
+    pass, lane 0 first. nodes is the capacity of the store (1,024 or 2,048), which
+    sets the width of child bases and of the flits' node addresses. Returns the
+    streams of LANES lanes, lanes without a box having none.
 
     tested counts node results at the decide stage. issued counts the addresses issued to the
     lanes (NODES_TESTED) when the result buffer always has room: each result handled, and the
@@ -200,7 +213,7 @@ def walk(records, payloads, boxes):
     point whose check fails. Cases used by the bench have none.
     """
     assert 1 <= len(boxes) <= LANES
-    assert len(records) == len(payloads) <= MAX_NODES
+    assert len(records) == len(payloads) <= nodes
     result = WalkResult(streams=[[] for _ in range(LANES)])
     pass_mask = (1 << len(boxes)) - 1
     count = len(records)
@@ -212,7 +225,7 @@ def walk(records, payloads, boxes):
     if count == 0:
         result.flags = NO_TREE
     else:
-        decoded = [unpack_record(word) for word in records]
+        decoded = [unpack_record(word, nodes) for word in records]
         current = Group(0, 1, pass_mask)
         stack = []
         while True:
@@ -231,9 +244,9 @@ def walk(records, payloads, boxes):
             for lane in lanes_of(current.mask):
                 box = boxes[lane]
                 if not opened(record, box):
-                    items.append((lane, node_flit(box.tag, address, records[address], payloads[address])))
+                    items.append((lane, node_flit(box.tag, address, records[address], payloads[address], nodes)))
                 elif record.leaf:
-                    items.append((lane, bucket_flit(box.tag, address, record.bucket)))
+                    items.append((lane, bucket_flit(box.tag, address, record.bucket, nodes)))
                 else:
                     descend |= 1 << lane
 
@@ -275,9 +288,9 @@ def walk(records, payloads, boxes):
     return result
 
 
-def walk_beats(tree_beats, pass_beats):
+def walk_beats(tree_beats, pass_beats, nodes=MAX_NODES):
     """walk() on node-load beats and pass beats as the ports carry them."""
-    tree_beats = tree_beats[:MAX_NODES]
+    tree_beats = tree_beats[:nodes]
     records = [beat & MASK128 for beat in tree_beats]
     payloads = [beat >> 128 & MASK128 for beat in tree_beats]
     boxes = []
@@ -286,7 +299,7 @@ def walk_beats(tree_beats, pass_beats):
         boxes.append(box)
         if last or len(boxes) == LANES:
             break
-    return walk(records, payloads, boxes)
+    return walk(records, payloads, boxes, nodes)
 
 
 # status registers under CONTROL.clear
@@ -352,9 +365,13 @@ class Status:
 # register map by release
 
 MAP_RELEASES = ("1.0", "1.1", "1.2", "1.3", "1.4", "1.5")
+# the 2,048-node derivative, whose map is release 1.5's with its own REVISION and a wider STATUS count
+DERIVATIVE_RELEASES = ("2.0",)
 ID_VALUE = 0x4C4554 << 8 | LANES
 # let_builder specification, section Release 1.5
 REVISION_VALUE = 0x0105
+# let_builder specification, section Release 2.0
+REVISION_2K_VALUE = 0x0200
 WORDS = 1024
 
 
@@ -381,12 +398,41 @@ REGISTERS = (
 )
 
 
+def check_release(release):
+    known = MAP_RELEASES + DERIVATIVE_RELEASES
+    if release not in known:
+        raise ValueError(f"release {release!r} is not one of {', '.join(known)}")
+    return (MAP_RELEASES + DERIVATIVE_RELEASES).index(release)
+
+
+def capacity(release):
+    """Nodes that the store of a release holds."""
+    check_release(release)
+    return 2048 if release in DERIVATIVE_RELEASES else MAX_NODES
+
+
 def register_map(release):
     """The registers of a release by offset."""
-    if release not in MAP_RELEASES:
-        raise ValueError(f"release {release!r} is not one of {', '.join(MAP_RELEASES)}")
-    rank = MAP_RELEASES.index(release)
-    return {register.offset: register for register in REGISTERS if MAP_RELEASES.index(register.first) <= rank}
+    rank = check_release(release)
+    order = MAP_RELEASES + DERIVATIVE_RELEASES
+    return {register.offset: register for register in REGISTERS if order.index(register.first) <= rank}
+
+
+def revision(release):
+    """REVISION of a release, zero before 1.5. Bits 15:8 give the capacity in units of 1,024 nodes."""
+    register = register_map(release).get(0x020)
+    if register is None:
+        return 0
+    return REVISION_2K_VALUE if release in DERIVATIVE_RELEASES else register.value
+
+
+def status_word(release, busy=False, loaded=False, loading=False, in_reset=False, count=0):
+    """STATUS as the bank returns it: the loaded node count sits in 26:16 in release 1.x and in 27:16
+    from release 2.0, wide enough for the release's capacity."""
+    if not 0 <= count <= capacity(release):
+        raise ValueError(f"node count {count} is beyond release {release}'s {capacity(release)} nodes")
+    width = address_bits(capacity(release)) + 1
+    return int(busy) | int(loaded) << 1 | int(loading) << 2 | int(in_reset) << 3 | (count & ((1 << width) - 1)) << 16
 
 
 def read_register(release, address, state=None):
@@ -397,6 +443,8 @@ def read_register(release, address, state=None):
     register = register_map(release).get(address & ~3)
     if register is None:
         return 0
+    if register.name == "REVISION":
+        return revision(release)
     if register.value is not None:
         return register.value
     return (state or {}).get(register.name, 0) & MASK32

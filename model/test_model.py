@@ -496,11 +496,160 @@ def test_map_release_and_address_checked():
     assert lm.RELEASES == ("1.0", "1.1")
 
 
+# the 2,048-node store
+
+def test_child_base_bit_10_counts_at_2048_nodes():
+    word = lm.pack_record(0, 0, 0, lm.MASK34, 0x01, 0x3C00 | 0x7FF)
+    assert lm.unpack_record(word).child_base == 0x3FF
+    assert lm.unpack_record(word, 2048).child_base == 0x7FF
+    leaf = lm.pack_record(0, 0, 0, 0, 0, 0x3ABC)
+    assert lm.unpack_record(leaf, 2048).bucket == 0x3ABC
+    for nodes in (512, 4096):
+        try:
+            lm.unpack_record(word, nodes)
+        except ValueError:
+            continue
+        raise AssertionError(f"{nodes} nodes accepted")
+
+
+def test_flit_address_in_20_10_at_2048_nodes():
+    word = lm.pack_record(0x111111, 0x222222, 0x333333, 7, 0, 0x2ABC)
+    node = lm.node_flit(0xC3, 0x7F5, word, 5, 2048)
+    assert node >> 10 & 0x7FF == 0x7F5
+    assert node >> 21 & 0x7FF == 0
+    assert lm.node_flit(0xC3, 0x3F5, word, 5, 2048) == lm.node_flit(0xC3, 0x3F5, word, 5)
+    bucket = lm.bucket_flit(0x01, 2047, 0x2ABC, 2048)
+    assert bucket == 2 | 0x01 << 2 | 2047 << 10 | 0x2ABC << 32
+    assert "address 2047" in lm.describe_flit(bucket, 2048)
+
+
+def high_tree(base, mask, count):
+    """Root 0 with one child at 2,040, which points at base with mask; count records in all."""
+    words = [lm.pack_record(0, 0, 0, 0, 0, address) for address in range(count)]
+    words[0] = lm.pack_record(0, 0, 0, lm.MASK34, 0x01, 2040)
+    words[2040] = lm.pack_record(0, 0, 0, lm.MASK34, mask, base)
+    return words
+
+
+def test_child_range_at_2048_nodes():
+    everything = [box((0,) * 3, (FULL,) * 3, 4)]
+    for base, mask, count, flags in ((2047, 0x01, 2048, 0), (2046, 0x03, 2048, 0), (2047, 0x03, 2048, lm.CHILD_RANGE),
+                                     (2047, 0x01, 2047, lm.CHILD_RANGE), (2046, 0x01, 2047, 0)):
+        words = high_tree(base, mask, count)
+        result = lm.walk(words, [0] * count, everything, 2048)
+        assert result.flags == flags, (base, mask, count, result.flags)
+        if not flags:
+            addresses = [flit >> 10 & 0x7FF for flit in result.streams[0][:-1]]
+            assert addresses == list(range(base, base + bin(mask).count("1")))
+
+
+def test_walk_bound_at_2048_nodes():
+    # overlapping two-child groups: unbounded, the walk would make 2,583 descents
+    words = [lm.pack_record(0, 0, 0, 0, 0, address) for address in range(2048)]
+    words[0] = lm.pack_record(0, 0, 0, lm.MASK34, 0x01, 2030)
+    for address in range(2030, 2046):
+        words[address] = lm.pack_record(0, 0, 0, lm.MASK34, 0x03, address + 1)
+    words[2046] = lm.pack_record(0, 0, 0, lm.MASK34, 0, 1)
+    everything = [box((0,) * 3, (FULL,) * 3, 2)]
+    result = lm.walk(words, [0] * 2048, everything, 2048)
+    assert result.flags == lm.WALK_BOUND and result.descents == 2048
+    # a store of 1,024 stops the same walk at its own bound
+    short = [lm.pack_record(0, 0, 0, lm.MASK34, 0x01, 1006)] + words[1:1006] + words[2030:2048]
+    for address in range(1006, 1022):
+        short[address] = lm.pack_record(0, 0, 0, lm.MASK34, 0x03, address + 1)
+    result = lm.walk(short, [0] * 1024, everything, 2048)
+    assert result.flags == lm.WALK_BOUND and result.descents == 1024
+
+
+def test_load_stops_at_2048_beats():
+    beats = [lm.load_beat(lm.pack_record(0, 0, 0, 0, 0, address), address) for address in range(2050)]
+    beats[0] = lm.load_beat(lm.pack_record(0, 0, 0, lm.MASK34, 0x03, 2046), 0)
+    passes = [lm.pack_pass_beat(box((0,) * 3, (FULL,) * 3, 7), True)]
+    result = lm.walk_beats(beats, passes, 2048)
+    assert [flit >> 10 & 0x7FF for flit in result.streams[0][:-1]] == [2046, 2047]
+    assert result.flags == 0
+    # at 1,024 nodes the same beats load 1,024 records and bit 10 of the base is ignored
+    result = lm.walk_beats(beats, passes)
+    assert [flit >> 10 & 0x3FF for flit in result.streams[0][:-1]] == [1022, 1023]
+
+
+def test_map_of_release_20():
+    assert lm.read_register("2.0", 0x020) == 0x0200
+    assert lm.revision("2.0") >> 8 == 2 and lm.revision("1.5") >> 8 == 1 and lm.revision("1.4") == 0
+    assert [lm.capacity(release) for release in ("1.0", "1.5", "2.0")] == [1024, 1024, 2048]
+    assert list(lm.register_map("2.0")) == list(lm.register_map("1.5"))
+    assert lm.read_register("2.0", 0x000) == lm.ID_VALUE
+    assert lm.read_register("2.0", 0x024, {"REVISION": 5}) == 0
+    assert lm.status_word("2.0", loaded=True, count=2048) == 0x0800_0002
+    assert lm.status_word("1.5", loaded=True, count=1024) == 0x0400_0002
+    assert lm.status_word("2.0", in_reset=True) == 0x8
+    for release, count in (("1.5", 1025), ("2.0", 2049), ("2.1", 1)):
+        try:
+            lm.status_word(release, count=count)
+        except ValueError:
+            continue
+        raise AssertionError(f"release {release!r} with {count} nodes accepted")
+
+
 # case files
+
+CASES = Path(__file__).resolve().parent.parent / "tests"
+
+
+def read_cases(path):
+    """The steps of a suite file: ("load", beats) or ("pass", beats, expected streams, tree step)."""
+    words = [int(line, 16) for line in path.read_text().splitlines() if line and not line.startswith("//")]
+    steps = []
+    for index in range(words[0] & 0xFFFFFFFF):
+        step = words[1 + index]
+        first = step >> 16 & 0xFFFF
+        beats = words[first:first + (step >> 32 & 0xFFFF)]
+        if step & 0xFF == 1:
+            steps.append(("load", beats))
+        else:
+            lanes = words[step >> 96 & 0xFFFF]
+            streams = [words[lanes >> 32 * lane & 0xFFFF:][:lanes >> (16 + 32 * lane) & 0xFFFF] for lane in range(lm.LANES)]
+            steps.append(("pass", beats, streams, step >> 64 & 0xFFFF))
+    return steps
+
+
+def bit_124_cleared(beat):
+    return beat & ~(1 << 124) if lm.bits(beat, 106, 8) else beat
+
+
+def released_streams(nodes, clear):
+    """Per released suite, the passes whose streams at nodes differ from the committed ones."""
+    differing = {}
+    for path in sorted((CASES / "cases").glob("*.hex")):
+        steps = read_cases(path)
+        for step in steps:
+            if step[0] != "pass":
+                continue
+            tree = [] if step[3] == 0xFFFF else [bit_124_cleared(beat) if clear else beat for beat in steps[step[3]][1]]
+            if lm.walk_beats(tree, step[1], nodes).streams != step[2]:
+                differing[path.name] = differing.get(path.name, 0) + 1
+    return differing
+
+
+def test_released_trees_with_bit_124_cleared_give_the_released_streams():
+    assert len(list((CASES / "cases").glob("*.hex"))) == 7
+    assert released_streams(1024, clear=False) == {}
+    assert released_streams(2048, clear=True) == {}
+    # read as they are, the released trees are not valid at 2,048 nodes
+    assert set(released_streams(2048, clear=False)) >= {"workload.hex", "opening.hex", "backpressure.hex"}
+
 
 def test_case_files_match_the_generator():
     import gen_cases
     assert gen_cases.main(["--check"]) == 0
+
+
+def test_case_files_of_2048_nodes_match_the_generator():
+    import gen_cases
+    assert gen_cases.main(["--nodes", "2048", "--out", str(CASES / "cases_2k"), "--check"]) == 0
+    for path in (CASES / "cases_2k").glob("*.hex"):
+        first = path.read_text().splitlines()[0]
+        assert first == "// generated by python3 model/gen_cases.py --nodes 2048 --out tests/cases_2k, do not edit", path.name
 
 
 def main():
