@@ -156,6 +156,7 @@ include compact/compact.mk
 include eco/eco2.mk
 include eco/eco2_bench.mk
 include derivative/derivative.mk
+include derivative/checks.mk
 include derivative/layout.mk
 include derivative/store_proof.mk
 include derivative/cases.mk

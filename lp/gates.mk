@@ -3,12 +3,15 @@ include tools/sim.mk
 # Clock-gate checks bound into the design, over every bench run of a level. The level is release
 # 1.3 unless told otherwise: GATES_DESIGN names its design file, GATES_LEVEL_DIR the folder that
 # the file's build/<level> paths stand for, and GATES_SOURCES the target that makes its sources.
+# A level with other macros or gates names its own models, checker and number of checks.
 GATES_DIR ?= build/gates
 GATES_DESIGN ?= lp/design.json
 GATES_LEVEL_DIR ?= $(LP_DIR)
 GATES_SOURCES ?= lp-sources
 GATES_TIME := timeout 600
-GATES_CHECKS := 58
+GATES_CHECKS ?= 58
+GATES_CHECKER ?= lp/let_gate_checks.sv
+GATES_MACRO_MODELS ?= sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/fakeram7_64x28.sv
 gates_design = $(shell python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
   files = design["bench"]["files"] if sys.argv[3] == "bench" else design["files"]; \
   print(" ".join(sys.argv[2] + "/" + path.split("/", 2)[2] if path.startswith("build/") else path for path in files))' \
@@ -16,8 +19,7 @@ gates_design = $(shell python3 -c 'import json, sys; design = json.load(open(sys
 GATES_RTL = $(call gates_design,rtl)
 GATES_RTL_DIR = $(patsubst %/,%,$(dir $(firstword $(GATES_RTL))))
 GATES_BENCH = $(call gates_design,bench)
-GATES_FILES = $(GATES_RTL) sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/fakeram7_64x28.sv \
-  $(RTL_CELL_MODELS) lp/let_gate_checks.sv $(GATES_BENCH)
+GATES_FILES = $(GATES_RTL) $(GATES_MACRO_MODELS) $(RTL_CELL_MODELS) $(GATES_CHECKER) $(GATES_BENCH)
 GATES_RUNS = python3 -c 'import json; print("\n".join(json.load(open("$(GATES_DESIGN)"))["bench"]["plusargs"]))'
 GATES_LINES := -e 's/^GATE \([^ ]*\) [^ ]*: \([0-9]*\) pulses, \([0-9]*\) held edges, \([0-9]*\) free edges checked, \([0-9]*\) failed$$/GATE \1 \2 \3 \4 \5/p' \
   -e 's/^READ \([^ ]*\) [^ ]*: \([0-9]*\) reads checked, \([0-9]*\) failed$$/READ \1 \2 0 0 \3/p'
@@ -85,8 +87,7 @@ check-gates-survivors: $(GATES_SOURCES)
 	done; [ $$failed -eq 0 ] && echo "check-gates-survivors: every forced gate failed, as it must" || { echo "check-gates-survivors FAIL"; exit 1; }
 
 # the status counters against their own events over every bench run, bound into the status unit
-COUNTERS_FILES = $(GATES_RTL) sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/fakeram7_64x28.sv \
-  $(RTL_CELL_MODELS) lp/let_counter_checks.sv $(GATES_BENCH)
+COUNTERS_FILES = $(GATES_RTL) $(GATES_MACRO_MODELS) $(RTL_CELL_MODELS) lp/let_counter_checks.sv $(GATES_BENCH)
 .PHONY: check-counters check-counters-bad
 check-counters: $(GATES_SOURCES)
 	@mkdir -p $(GATES_DIR)

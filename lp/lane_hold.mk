@@ -8,10 +8,11 @@ LANE_HOLD_TIME := timeout 600
 LANE_HOLD_CHECKS := 24
 LANE_HOLD_BAD := tests/cases/lane_square_gate_or_valid3.sed
 LANE_HOLD_BAD_RUN := +test=opening
+LANE_HOLD_MACRO_MODELS ?= sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/fakeram7_64x28.sv
 
 LANE_HOLD_JSON = python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"][sys.argv[2]]))' $(LANE_HOLD_DESIGN)
 LANE_HOLD_BENCH = $(patsubst build/lp/%,$(LP_DIR)/%,$(patsubst build/eco2/%,$(ECO2_DIR)/%,$(shell $(LANE_HOLD_JSON) files)))
-LANE_HOLD_OTHERS = sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/fakeram7_64x28.sv \
+LANE_HOLD_OTHERS = $(LANE_HOLD_MACRO_MODELS) \
   $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
   lp/let_lane_hold_checks.sv $(LANE_HOLD_BENCH)
 LANE_HOLD_FILES = $(LANE_HOLD_RTL) $(LANE_HOLD_OTHERS)

@@ -1,0 +1,1 @@
+s/^\(\s*assign load_write = \).*;$/\1load_accept;/
