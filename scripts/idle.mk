@@ -7,7 +7,7 @@ IDLE_LIMITS ?= signoff/let_builder_eco1.limits.toml
 IDLE_DIR ?= build/idle/$(notdir $(patsubst %/,%,$(dir $(IDLE_DEF))))
 IDLE_TIME := timeout 1800
 IDLE_OPENROAD = $(IDLE_TIME) openroad -threads 4 -exit -no_init -no_splash
-IDLE_SIM_FILES = tests/idle_tb.sv $(IDLE_DIR)/netlist.v sim/fakeram_256x128.sv sim/fakeram7_64x256.sv sim/fakeram7_64x28.sv \
+IDLE_SIM_FILES = tests/idle_tb.sv $(IDLE_DIR)/netlist.v $(MACRO_MODELS) \
   $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 IDLE_POWER = IDLE_DEF=$(IDLE_DIR)/input.def IDLE_SPEF=$(IDLE_DIR)/extracted.spef IDLE_VCD=$(IDLE_DIR)/idle.vcd \
   IDLE_LIBS="$(call LIBS_AT,TT)" IDLE_LIMITS=$(IDLE_LIMITS) $(IDLE_OPENROAD) scripts/idle_power.tcl

@@ -65,6 +65,8 @@ dict for {class figures} $classes {
 # the worst path of each group that the layout manual names, whether or not it is among the 20
 set groups [list \
   "macro read" [list -from [get_cells -quiet *u_macro]] \
+  "record read" [list -from [get_cells -quiet *u_record.u_macro]] \
+  "payload read" [list -from [get_cells -quiet *u_payload.u_macro]] \
   "macro write" [list -to [get_cells -quiet *u_macro]] \
   "lanes" [list -to [get_cells -quiet g_lane*]] \
   "walker and stack" [list -to [get_cells -quiet u_walker*]] \

@@ -9,9 +9,11 @@ def = "build/derivative/flow/final.def"
 gds = "build/derivative/flow/final.gds"
 
 # every pin keeps the edge, layer and order along the edge of the routed release 1.5 layout, so the
-# chip's routing to the block keeps its topology
+# chip's routing to the block keeps its topology. The start is that layout without its wiring and
+# its eight 256x128 store macros (make build/derivative/start_pins.def), whose view this level does
+# not load.
 [frozen]
-start = "build/eco2/final.def"
+start = "build/derivative/start_pins.def"
 keep = ["pin_order", "ports"]
 reason = "the chip keeps the nets to the block and their order on each edge; the outline and the pin shapes' positions change by design, since the derivative's store macros need a larger die"
 
