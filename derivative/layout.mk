@@ -11,30 +11,29 @@ DERIVATIVE_PINS_DEF := $(ECO2_DIR)/final.def
 DERIVATIVE_ARGS = --no-print-directory FLOW_DIR=$(DERIVATIVE_FLOW) RTL_FILES="$(DERIVATIVE_RTL_FILES)" \
   MACROS="$(DERIVATIVE_MACROS)" FLOORPLAN_PINS=$(DERIVATIVE_PINS_DEF) \
   FLOOR_SETTINGS=derivative/settings.mk LATE_SETTINGS=derivative/late.mk
-DERIVATIVE_MAKE = $(DERIVATIVE_FLOOR) $(DERIVATIVE_LATE) $(MAKE) $(DERIVATIVE_ARGS)
 
 .PHONY: derivative-synth derivative-floorplan derivative-place derivative-cts derivative-route derivative derivative-gds
 derivative-synth: derivative-sources
-	$(DERIVATIVE_MAKE) synth
+	$(DERIVATIVE_FLOOR) $(DERIVATIVE_LATE) $(MAKE) $(DERIVATIVE_ARGS) synth
 derivative-floorplan: derivative-sources $(DERIVATIVE_PINS_DEF)
-	$(DERIVATIVE_MAKE) floorplan
+	$(DERIVATIVE_FLOOR) $(DERIVATIVE_LATE) $(MAKE) $(DERIVATIVE_ARGS) floorplan
 derivative-place: derivative-sources $(DERIVATIVE_PINS_DEF)
-	$(DERIVATIVE_MAKE) place
+	$(DERIVATIVE_FLOOR) $(DERIVATIVE_LATE) $(MAKE) $(DERIVATIVE_ARGS) place
 derivative-cts: derivative-sources $(DERIVATIVE_PINS_DEF)
-	$(DERIVATIVE_MAKE) cts
+	$(DERIVATIVE_FLOOR) $(DERIVATIVE_LATE) $(MAKE) $(DERIVATIVE_ARGS) cts
 derivative-route: derivative-sources $(DERIVATIVE_PINS_DEF)
-	$(DERIVATIVE_MAKE) route
+	$(DERIVATIVE_FLOOR) $(DERIVATIVE_LATE) $(MAKE) $(DERIVATIVE_ARGS) route
 derivative: derivative-sources $(DERIVATIVE_PINS_DEF)
-	$(DERIVATIVE_MAKE) eco
+	$(DERIVATIVE_FLOOR) $(DERIVATIVE_LATE) $(MAKE) $(DERIVATIVE_ARGS) eco
 derivative-gds: derivative-sources $(DERIVATIVE_PINS_DEF)
-	$(DERIVATIVE_MAKE) $(DERIVATIVE_FLOW)/final.gds
+	$(DERIVATIVE_FLOOR) $(DERIVATIVE_LATE) $(MAKE) $(DERIVATIVE_ARGS) $(DERIVATIVE_FLOW)/final.gds
 
 # the floorplan check held to the level's plan, and once on a spoiled floorplan
 DERIVATIVE_CHECK_PLAN := CHECK_STORE_MACRO=fakeram7_256x256 CHECK_CHANNEL="24.5 25.5" CHECK_QUEUE_BAND=14.49 \
   CHECK_DIE_AREA=68000 CHECK_PIN_ORDER=$(DERIVATIVE_PINS_DEF)
 .PHONY: derivative-check-floorplan derivative-check-floorplan-bad
 derivative-check-floorplan: derivative-sources
-	$(DERIVATIVE_CHECK_PLAN) $(DERIVATIVE_MAKE) check-floorplan
+	$(DERIVATIVE_CHECK_PLAN) $(DERIVATIVE_FLOOR) $(DERIVATIVE_LATE) $(MAKE) $(DERIVATIVE_ARGS) check-floorplan
 derivative-check-floorplan-bad: derivative-sources
 	@if CHECK_STAGE=place CHECK_DEF=$(DERIVATIVE_FLOW)/place.def MUTATE=tests/cases/floorplan_queue_in_row.tcl $(DERIVATIVE_CHECK_PLAN) \
 	  ADDITIONAL_LEFS="$(DERIVATIVE_LEFS)" $(CHECK_RUN) > $(DERIVATIVE_FLOW)/reports/check_bad.log 2>&1; then \
@@ -77,7 +76,7 @@ derivative-checks: derivative-sources
 
 derivative-equiv: derivative-sources
 	@failed=""; for stage in place final; do \
-	  $(DERIVATIVE_MAKE) equiv EQUIV_NETLIST=$(DERIVATIVE_FLOW)/$$stage.v EQUIV_DIR=$(realpath build)/derivative/equiv_$$stage \
+	  $(DERIVATIVE_FLOOR) $(DERIVATIVE_LATE) $(MAKE) $(DERIVATIVE_ARGS) equiv EQUIV_NETLIST=$(DERIVATIVE_FLOW)/$$stage.v EQUIV_DIR=$(realpath build)/derivative/equiv_$$stage \
 	    > $(DERIVATIVE_DIR)/equiv_$$stage.log 2>&1 || failed="$$failed $$stage"; \
 	  echo "$$stage netlist: $$(grep -E $(EQUIV_VERDICT) $(DERIVATIVE_DIR)/equiv_$$stage.log || echo "no verdict, see $(DERIVATIVE_DIR)/equiv_$$stage.log")"; \
 	done; if [ -n "$$failed" ]; then echo "derivative-equiv: failed:$$failed"; exit 1; fi
@@ -86,7 +85,7 @@ derivative-paths: derivative-sources
 	$(DERIVATIVE_FLOOR) $(DERIVATIVE_LATE) $(MAKE) $(DERIVATIVE_CHECK_ARGS) REPORT_SHIFT_SDC=constraints/shift_gated.sdc paths
 
 derivative-idle:
-	@$(DERIVATIVE_MAKE) idle-power IDLE_NETLIST=$(DERIVATIVE_FLOW)/final.v IDLE_DEF=$(DERIVATIVE_FLOW)/final.def \
+	@$(DERIVATIVE_FLOOR) $(DERIVATIVE_LATE) $(MAKE) $(DERIVATIVE_ARGS) idle-power IDLE_NETLIST=$(DERIVATIVE_FLOW)/final.v IDLE_DEF=$(DERIVATIVE_FLOW)/final.def \
 	  IDLE_LIMITS=signoff/let_builder_2k.limits.toml IDLE_DIR=build/idle/derivative MACRO_MODELS="$(DERIVATIVE_MODELS)"
 
 # The frozen check reads its start with the level's macro views, which lack the 1.5 store macro,

@@ -30,6 +30,14 @@ HANDOFF_DIR := build/handoff-eco2
 HANDOFF_FLOW := $(ECO2_DIR)
 HANDOFF_DB := $(ECO2_DIR)/eco2.odb
 REPORT_SHIFT_SDC := constraints/shift_gated.sdc
+else ifeq ($(HANDOFF_LEVEL),$(DERIVATIVE))
+HANDOFF_DIR := build/handoff-2k
+HANDOFF_FLOW := $(DERIVATIVE_FLOW)
+HANDOFF_DB := $(DERIVATIVE_FLOW)/eco.odb
+REPORT_SHIFT_SDC := constraints/shift_gated.sdc
+# the level's store macros in the place of the 256x128 ones, for every session of the package
+MACRO_LIBS := $(foreach m,$(DERIVATIVE_MACROS),$(LIB_DIR)/$(m).lib)
+ADDITIONAL_LEFS := $(DERIVATIVE_LEFS)
 else
 $(error unknown HANDOFF_LEVEL $(HANDOFF_LEVEL))
 endif
@@ -154,7 +162,7 @@ handoff-rules:
 FLOW_LIBRARY = $(sort $(MAKEFILE_LIST) design.json README.rst $(wildcard flow/*.tcl) $(wildcard constraints/*) \
   $(wildcard tools/*) $(wildcard rtl/*) $(wildcard sim/*) $(wildcard eco/*) scripts/eco_layers.py \
   $(wildcard ghz/*.json) $(wildcard ghz/rtl/*) $(wildcard lp/*.json) $(wildcard lp/*.sv) $(wildcard lp/rtl/*) \
-  $(wildcard compact/*) tb/let_builder_tb.sv)
+  $(wildcard compact/*) tb/let_builder_tb.sv $(if $(filter $(DERIVATIVE),$(HANDOFF_LEVEL)),$(wildcard derivative/*.*) $(wildcard derivative/rtl/*)))
 FLOW_TEST = $(HANDOFF_WORK)/flow_test
 # The 1 GHz level's floorplan copies its pins from a routed DEF: in the copy, the package's own.
 ifeq ($(HANDOFF_LEVEL),$(GHZ))
@@ -175,6 +183,11 @@ else ifeq ($(HANDOFF_LEVEL),$(COMPACT))
 FLOW_TEST_PLACE := compact-place
 FLOW_TEST_FLOORPLAN := compact-floorplan
 FLOW_TEST_VARS = LP_DIR=$(abspath $(FLOW_TEST))/lp COMPACT_DIR=$(abspath $(FLOW_TEST))/run LP_PINS_DEF=$(abspath $(HANDOFF_DIR))/layout/final.def
+else ifeq ($(HANDOFF_LEVEL),$(DERIVATIVE))
+# the package's own DEF in the place of release 1.5's: its pins map onto the same die unmoved
+FLOW_TEST_PLACE := derivative-place
+FLOW_TEST_FLOORPLAN := derivative-floorplan
+FLOW_TEST_VARS = DERIVATIVE_DIR=$(abspath $(FLOW_TEST))/run DERIVATIVE_PINS_DEF=$(abspath $(HANDOFF_DIR))/layout/final.def
 else
 FLOW_TEST_PLACE := place
 FLOW_TEST_FLOORPLAN := synth floorplan
