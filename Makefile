@@ -163,12 +163,12 @@ include derivative/cases.mk
 
 # sign-off of each level with the own checks on its layout; every step runs, and any failure
 # fails the target. make signoff signs off release 1.0 first, since every later level reads its
-# routed DEF, and then the other five in two streams side by side, one sign-off each at a time.
-# 1.1 comes before 1.3, because the 1.3 idle estimate reads its routed DEF, and 1.5 after 1.4,
-# whose routed database and hand-off it starts from.
+# routed DEF, and then the other six in two streams side by side, one sign-off each at a time.
+# 1.1 comes before 1.3, because the 1.3 idle estimate reads its routed DEF, 1.5 after 1.4,
+# whose routed database and hand-off it starts from, and 2.0 after 1.5, whose pins it keeps.
 # Three whole sign-offs at once ran the machine's 47 GB out of memory.
-SIGNOFF_LEVELS := let_builder let_builder_eco1 let_builder_1ghz let_builder_lp let_builder_compact let_builder_eco2
-SIGNOFF_STREAMS := let_builder_eco1,let_builder_lp,let_builder_1ghz let_builder_compact,let_builder_eco2
+SIGNOFF_LEVELS := let_builder let_builder_eco1 let_builder_1ghz let_builder_lp let_builder_compact let_builder_eco2 let_builder_2k
+SIGNOFF_STREAMS := let_builder_eco1,let_builder_lp,let_builder_1ghz let_builder_compact,let_builder_eco2,let_builder_2k
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff-let_builder: $(FLOW_DIR)/final.gds
 	@failed=""; \
@@ -214,12 +214,20 @@ signoff-let_builder_eco2: $(FLOW_DIR)/final.def
 	$(MAKE) --no-print-directory handoff HANDOFF_LEVEL=let_builder_eco2 || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff-let_builder_eco2: failed:$$failed"; exit 1; fi
 
+signoff-let_builder_2k: $(FLOW_DIR)/final.def
+	@$(MAKE) --no-print-directory derivative-gds $(DERIVATIVE_START)
+	@failed=""; \
+	signoff run signoff/let_builder_2k.toml --out build/signoff-2k $(SIGNOFF_FLAGS) || failed="$$failed let_builder_2k"; \
+	$(MAKE) --no-print-directory -k derivative-checks || failed="$$failed derivative-checks"; \
+	$(MAKE) --no-print-directory handoff HANDOFF_LEVEL=let_builder_2k || failed="$$failed handoff"; \
+	if [ -n "$$failed" ]; then echo "signoff-let_builder_2k: failed:$$failed"; exit 1; fi
+
 # The streams build their sources before they part, so that no two streams write
 # the same copy. Each stream's log goes to build/signoff-streams.
 signoff:
 	@failed=""; mkdir -p build/signoff-streams; rm -f build/signoff-streams/*; \
 	$(MAKE) --no-print-directory signoff-let_builder || failed="$$failed let_builder"; \
-	$(MAKE) --no-print-directory eco1-sources ghz-sources lp-sources eco2-sources || failed="$$failed sources"; \
+	$(MAKE) --no-print-directory eco1-sources ghz-sources lp-sources eco2-sources derivative-sources || failed="$$failed sources"; \
 	for stream in $(SIGNOFF_STREAMS); do \
 	  ( for level in $$(echo $$stream | tr , ' '); do \
 	      $(MAKE) --no-print-directory signoff-$$level > build/signoff-streams/$$level.log 2>&1 \
@@ -228,7 +236,7 @@ signoff:
 	    done ) & \
 	done; wait; \
 	[ -e build/signoff-streams/failed ] && failed="$$failed $$(cat build/signoff-streams/failed | tr '\n' ' ')"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: the six levels and their checks passed"
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: the seven levels and their checks passed"
 
 signoff-slack: $(FLOW_DIR)/final.def
 	signoff run signoff/let_builder.toml --only slack,electrical --out build/signoff-slack
@@ -288,10 +296,11 @@ include scripts/handoff.mk
 include scripts/idle.mk
 
 # continuous integration: every step runs, and the last line counts them
-# The 1.3 level's bench step is left out: release 1.4 signs off the same sources and bench, and
-# compact-bench runs them. CI stays within its 20 minutes with the 1.5 bench added.
-CI_STEPS := model-test bench-signoff eco1-bench ghz-bench compact-bench eco2-bench check-gates check-gates-bad place check-floorplan check-floorplan-bad equiv early
-.PHONY: ci model-test bench-signoff eco1-bench ghz-bench lp-bench compact-bench eco2-bench $(addprefix ci-,$(CI_STEPS))
+# The benches of releases 1.3 and 1.4 are left out: both levels run release 1.3's bench on release
+# 1.3's sources, which release 1.5's bench runs again with its REVISION sections on the same
+# sources with the REVISION patch, so the 2.0 bench takes their place within the 20 minutes.
+CI_STEPS := model-test bench-signoff eco1-bench ghz-bench eco2-bench derivative-bench check-gates check-gates-bad place check-floorplan check-floorplan-bad equiv early
+.PHONY: ci model-test bench-signoff eco1-bench ghz-bench lp-bench compact-bench eco2-bench derivative-bench $(addprefix ci-,$(CI_STEPS))
 
 model-test:
 	python3 model/test_model.py
@@ -318,6 +327,10 @@ compact-bench: lp-sources
 # the release 1.5 level's lock, design and bench, on the 1.5 sources
 eco2-bench: eco2-sources
 	signoff run signoff/let_builder_eco2.toml --only lock,design,bench --out build/signoff-eco2-bench
+
+# the release 2.0 level's lock, design and bench, on the 2.0 sources
+derivative-bench: derivative-sources
+	signoff run signoff/let_builder_2k.toml --only lock,design,bench --out build/signoff-2k-bench
 
 ci:
 	@passed=0; failed=0; failures=""; \
