@@ -1135,8 +1135,22 @@ The outline is a rectangle, 2 wide by 3 tall, with standard cells, taps and macr
 the core at the floorplan, flops counted as their scan twins, as in release 1.0 (section
 `RTL freeze`_). The die goal is at most 68,000 um2. With the plan's estimate of 6,000 um2 of
 cells and about 190 um2 of taps, the core is about 65,600 um2 (209 by 314 um) in a die of about
-211 by 317 um (66,900 um2). The figures of the level's first synthesis are entered here from
-its run record.
+211 by 317 um (66,900 um2). The level's first synthesis and floorplan (run d1) gave:
+
+=====================================  ==============================
+figure                                 value
+=====================================  ==============================
+standard cells, flops as scan twins    5,803 um2 (8,972 flops)
+taps                                   211 um2
+macros                                 23,988 um2
+core (2:3, on the row and track grid)  207.522 by 314.280 um, 65,220 um2
+die                                    211.008 by 316.512 um, 66,787 um2
+utilization at the floorplan           46.0%
+=====================================  ==============================
+
+The die meets the goal with 1,213 um2 to spare. The core height moves in steps of 2.16 um, as
+in release 1.0, and the floorplan script narrows the core inside the first die that keeps the
+share at or below 46%.
 
 Release 2.0 floorplan
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1158,16 +1172,55 @@ half-select, bank-mux and write-data cells     about 80 um2 padded, 1.0 um at 62
 channel, with the rows of the two halos        25.0 um
 =============================================  ========================
 
-The row then takes 4 x 33.25 + 2 x 25.0 = 183.0 um, which leaves a gap of about 26 um between
-the pairs in a core of about 209 um. Four payload macros, two channels, the queue and its
+The row then takes 4 x 33.25 + 2 x 25.0 = 183.0 um, which leaves a gap of 24.6 um between the
+pairs in the core of 207.5 um (22.4 um between the halos). Four payload macros, two channels, the queue and its
 14.49 um pin channel would need about 231 um, so the queue leaves the payload row. It stands in
 the middle band just above the gap between the payload pairs, centred on it, with its pin
 channel on its west side, and the stream output registers fill the gap below it, beside the
-stream pins on the south edge. The gap is as wide as the stream pins' span in release 1.5
-(25.4 um at two M5 tracks a pin). The stack stands at the top of the band under the gap
+stream pins on the south edge. The stream pins keep release 1.5's spacing of two M5 tracks and
+span 25.4 um, so the outermost pins lie up to 1.5 um under the inner payload macros, whose
+views block only M1 to M4, and reach the strip on M5 and M6. The stack stands at the top of the band under the gap
 between the record pairs, beside the walker. The lanes fill the band between the record row
 and pack, which sits around the queue. The result bus keeps its band at mid-height, and its
 stage regions keep an eighth of the core width, within a quarter of the width of their edges.
+
+The cells take under a fifth of the rows, so the budget is one of where they sit. Padded
+areas by region, as ``scripts/area_budget.py`` counts them (``make derivative-budget``), at
+the first placement and on the routed database of run d1, with the units that fill each
+region, are held below the placer's density of 62%:
+
+========================  ========  ================================  ===========  ===========
+region                    rows um2  units                             placed       routed
+========================  ========  ================================  ===========  ===========
+middle band               18,389    lanes, intake, pack, walker       4,098, 22%   4,328, 24%
+north gap                 1,912     store read path, lanes            614, 32%     668, 35%
+north pair channels       3,889     status, register bank, store      423, 11%     457, 12%
+south pair channels       3,876     store                             125, 3%      142, 4%
+south gap                 1,591     store payload path, pack          271, 17%     294, 19%
+stream strip              315       stream output registers (pack)    106, 34%     106, 34%
+queue pin channel         626       pack queue data                   283, 45%     308, 49%
+above the queue           859       pack                              390, 45%     421, 49%
+stage 1 region            3,723     result pipe                       262, 7%      352, 9%
+stage 2 region            3,723     result pipe                       282, 8%      284, 8%
+========================  ========  ================================  ===========  ===========
+
+The routing budget takes out the supply straps, the reserved M7 tracks and the 25%
+global-routing reserve:
+
+========================================  ===================================  ==========  ======
+path                                      layers and width                     tracks      share
+========================================  ===================================  ==========  ======
+record and payload pins, 1,046 a channel  M3, M5 and M7 in each 24.96 um       1,143       92%
+                                          channel
+result bus, 513 nets through each cut     M4 and M6 across the 144.1 um band   3,940       13%
+record data and results across the band   M3, M5 and M7 across 207.5 um        9,509       under 15%
+queue data, 512 pins                      M3 and M5 in the 14.49 um channel,   514 + 487   51%
+                                          M5 over the macro
+========================================  ===================================  ==========  ======
+
+The macros block M1 to M4 only, so a channel's nets also rise over the macros on M5 to M7. The
+pair channels are the tightest path on paper, but their pins meet cells that stand at the pins'
+own heights, so few of the escapes run along the channel.
 
 Every signal pin keeps the edge, layer and order along the edge that the routed release 1.5
 layout gives it, spread over the new edges as in release 1.4 (section `Release 1.4
