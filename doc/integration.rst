@@ -566,3 +566,70 @@ those of release 1.4. The workload power (39.16 mW at TT), the static drop (0.50
 chains and their order are unchanged. The new cells lie on the read path to the ports, so
 patterns for their faults must be added to those of release 1.4. The chip keeps
 the function, ports, budgets, clocks, resets and modes of release 1.4.
+
+Release 2.0
+-----------
+
+Release 2.0 (level ``let_builder_2k``) is the 2,048-node derivative: the function, ports,
+budgets, clocks, resets, modes and register map of release 1.5, with a node store of 2,048
+nodes in eight ``fakeram7_256x256`` macros, laid out afresh in a die of 211.008 by 316.512 um
+(66,787 um2). What software and the tree-build block see is in the interface manual (section
+Release 2.0). Every pin keeps its edge, layer and order along the edge of release 1.5
+(sign-off's frozen check of ``pin_order`` and ``ports`` against the routed 1.5 layout), while the
+outline and the pin positions change. ``make handoff HANDOFF_LEVEL=let_builder_2k`` builds the
+package in ``build/handoff-2k``. Figures below are from that package and from the layout of run
+d1.
+
+==========================  ====================================  ====================================
+pin group                   release 2.0                           release 1.4 and 1.5
+==========================  ====================================  ====================================
+result bus, west and east   y 141.968 to 174.608 um, M4 and M6    y 94.352 to 126.992 um, the same
+                            alternating, 1.0's spacing            layers and spacing
+north pins, M5              x 31.836 to 179.100 um, moved 31.104  x 0.732 to 147.996 um
+                            um east, 1.0's spacing
+clock pins, north           x 61.356 um (core) and 78.540 um      x 30.252 and 47.436 um
+                            (fabric)
+stream pins, south, M5      x 92.748 to 118.188 um, under the     x 67.788 to 93.228 um
+                            queue and the gap between the
+                            payload pairs, 1.0's spacing
+reserved M7 tracks          659, one in five                      465
+==========================  ====================================  ====================================
+
+The tree-build block must write bit 124 of every internal record, which is child base bit 10 in
+release 2.0 and ignored by release 1.x. A tree of at most 1,024 nodes with that bit clear gives
+release 1.5's streams, with bit 20 of every flit's node address zero. STATUS carries the loaded
+node count in bits 27:16, and ``REVISION`` reads 0x0200, so software tells the capacity from bits
+15:8.
+
+The chip must redo the block's slot in its floorplan, the nets to the block's pins (each net
+keeps its edge, layer and neighbours), the route guides on the reserved M7 tracks over the block,
+and the supply connection to the block's straps: VDD and VSS each have 10 M9 straps (1.6 um wide,
+21.6 um apart) and 30 M8 straps (0.288 um wide, 10.8 um apart), whose places the abstract LEF
+gives.
+
+The chip must take again:
+
+==============================  ================================================================
+item                            release 2.0 against release 1.5
+==============================  ================================================================
+GDS, routed DEF, database,      new layout in the new outline; every mask changes
+netlist, SPEF of each corner
+abstract LEF                    211.008 by 316.512 um, 1,827 signal pins and the supply pins,
+                                M1 to M6 blocked over the die, the reserved M7 tracks open
+macros                          eight ``fakeram7_256x256`` for records and payloads in the
+                                place of the eight ``fakeram_256x128``; the queue and stack
+                                macros as before. The drop analysis allows 3 mW for each
+                                256x256 macro, as for the 256x128
+timing models at SS, TT, FF     new, checked against flat timing (``checks/``)
+SDC of both modes               release 1.5's constraints with the new tree's budgets
+core clock insertion            mean 277.8 ps at SS (221.6 in release 1.5), 209.4 ps at TT,
+                                171.9 ps at FF; min to max 261.7 to 290.8 ps at SS
+scan                            eight chains of 1,121 and 1,122 flops (1,085 in release 1.5) on
+                                the same ports, stitched by location in the new placement, so
+                                the order along each chain is new and test patterns must be
+                                made again
+==============================  ================================================================
+
+The workload power, the static drop and the idle estimate are given in the record of release
+2.0. The chip keeps the ports, the port budgets, the clocks, resets and modes, and the test
+rules of release 1.5.
