@@ -148,6 +148,12 @@ def main():
         out.append("keeps the edge, layer and order along the edge of release 1.0 (sign-off's frozen check of")
         out.append("pin_order and ports against the routed 1.0 DEF), while the outline and the pin positions change.")
         out.append("")
+    elif args.level == "let_builder_2k":
+        out.append("release 2.0 is a new layout in its own outline with other store macros: every layer and mask")
+        out.append("is new, and every pin keeps the edge, layer and order along the edge of release 1.5 (sign-off's")
+        out.append("frozen check of pin_order and ports against the routed 1.5 DEF), while the outline and the pin")
+        out.append("positions change.")
+        out.append("")
     elif args.level != "let_builder":
         sys.exit(f"FAIL: level {args.level} has no changes/layers.txt")
     out.append("checks:")
