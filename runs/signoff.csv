@@ -41,6 +41,28 @@ let_builder_1ghz,setup_slack_ns,0.050323
 let_builder_1ghz,synth_cells,32739
 let_builder_1ghz,timed_endpoints,39110
 let_builder_1ghz,wire_length_um,451961
+let_builder_2k,bench_descent_cycles,7
+let_builder_2k,bench_large_tree_cycles,6009
+let_builder_2k,bench_sibling_stall_cycles,0
+let_builder_2k,bench_stream_gap_cycles,1
+let_builder_2k,bench_workload_cycles,3618
+let_builder_2k,bench_workload_end_ns,4292
+let_builder_2k,bench_workload_flits_sent,1862
+let_builder_2k,bench_workload_nodes_tested,816
+let_builder_2k,bench_workload_start_ns,36
+let_builder_2k,cell_area_um2,6669.1
+let_builder_2k,core_area_um2,65220
+let_builder_2k,die_area_um2,66786.6
+let_builder_2k,excepted_endpoints,326
+let_builder_2k,exceptions,6
+let_builder_2k,hold_slack_ns,0.009633
+let_builder_2k,max_delays_ns,1.176
+let_builder_2k,period_ns,1.176
+let_builder_2k,power_mw,39.4942
+let_builder_2k,setup_slack_ns,0.07018
+let_builder_2k,synth_cells,32722
+let_builder_2k,timed_endpoints,42440
+let_builder_2k,wire_length_um,624726
 let_builder_compact,bench_descent_cycles,7
 let_builder_compact,bench_sibling_stall_cycles,0
 let_builder_compact,bench_stream_gap_cycles,1
