@@ -543,6 +543,36 @@ it reads each bit's value from the kind of tie cell on its leg's ``A2`` pin, joi
 must change to the nearest tie cell of the other kind, and routes those nets again on M2 to M4
 alone, as release 1.1's edit did (run e3).
 
+
+Release 2.0: the 2,048-node derivative
+--------------------------------------
+
+Level ``let_builder_2k`` lays the release 2.0 sources (``make derivative-sources``) out afresh
+with the stages of 1.0 in ``build/derivative/flow`` (``make derivative-gds``), in the outline that
+the floorplan script derives at 46% (*let_builder specification*, sections Release 2.0 outline
+and Release 2.0 floorplan). Its runs set ``MACROS`` on make's command line, so every stage reads
+the views of the 256x256 store macros in the place of the 256x128 ones. Its settings, in
+``derivative/settings.mk`` and ``derivative/late.mk``, switch on code in the shared scripts that
+the released levels never set, so releases 1.0 to 1.5 rebuild unchanged; the six ``final.def``
+files built after the last of those changes equal the ones built before them.
+
+``FLOORPLAN_STORE_MACRO`` names the store macro, whose width the script takes from its view,
+and ``FLOORPLAN_CHANNEL`` sets the pair channel to 25.0 um (24.96 on the site grid).
+``FLOORPLAN_QUEUE_BAND`` stands the queue in the band over the gap between the payload pairs,
+on the first row that clears the payload row and both halos, and makes the stream strip the gap
+between the payload pairs' halos. ``FLOORPLAN_PIN_MAP`` maps every pin from the routed 1.5 DEF by
+rank along its edge: the result bus moves up 47.616 um, the north pins move 31.104 um east, and
+the stream pins move under the queue. ``SPARE_GRID`` sets the spare grid to 12 by 18, which
+leaves 85 groups (1.2% of the placed instances). The settings of the later stages are release
+1.4's.
+
+The frozen check reads its start with the level's macro views, so its start is the routed 1.5
+layout without its wiring and its eight 256x128 macros (``scripts/pins_def.py``, made as
+``build/derivative/start_pins.def``). ``make derivative-checks`` runs the own checks on the routed
+database, ``make derivative-paths`` the path report with the record and payload read groups, and
+``make derivative-budget`` the area by region, which ``scripts/area_budget.py`` lays out for a
+queue in the band.
+
 GDS and views
 -------------
 

@@ -1246,7 +1246,22 @@ groups straddle every word, half and bank boundary, the cases of section `Node l
 the interface manual's section Where requests meet, ``child_range`` and ``walk_bound`` at
 2,048, and a deep tree that fills the stack. Expected values come from this section and the
 model. The workload run walks a tree of more than 1,536 nodes, so that every bank is read and
-written, and its figures and cycle count are entered here from the bench. Power is taken on it.
+written, and power is taken on it. Its figures, from the sign-off's bench (run d1's sources):
+
+==========================  ======  ==============================================================
+figure                      limit   release 2.0
+==========================  ======  ==============================================================
+``descent_cycles``          9       7, measured on chains in a tree of 2,048 nodes (4 and 21
+                                    descents)
+``sibling_stall_cycles``    0       0, on eight siblings across a bank boundary
+``stream_gap_cycles``       1       1
+``large_tree_cycles``               6,009 core cycles for six passes over a tree of 1,709 nodes
+                                    in all four banks, from the first beat to the last flit
+==========================  ======  ==============================================================
+
+The released part of the workload keeps its figures (3,618 core cycles, 816 nodes tested, 1,862
+flits sent). Power on the workload at TT is 39.49 mW with the macro allowance, against the goal
+of 45 mW, and the static drop 0.51% (the sign-off of run d1).
 
 A proof of the store unit on its own shows that after any sequence of loads a read of an
 address below the loaded count returns the beat loaded there, in either half and bank. Eight

@@ -256,6 +256,18 @@ says otherwise. A record of each run that decided something is in this folder.
      - incremental route of 4 nets on M2 to M4
      - 0
      - 32,178
+   * - d1
+     - 82b47b2, frozen start and checks of 5f7b355
+     - whole flow to GDS (release 2.0), sign-off groups but the bench's, every own check passed
+     - 6
+     - 32,732
+     - 46,868 (sign-off count)
+     - +70.2 (SS, routed, extracted)
+     - 0
+     - +9.6 (FF)
+     - 107 edges over the 25% reserve, 0 over capacity
+     - 0
+     - 65,220
 
 Records
 -------
@@ -286,3 +298,4 @@ Records
 * *e3: a metal-only edit of the REVISION field* (``e3_metal_edit.rst``)
 * *lp5: pack's function against release 1.1 by induction* (``lp5_pack_proof.rst``)
 * *Release 1.5* (``release_1.5.rst``)
+* *d1: the first layout of release 2.0* (``d1_first_2k_layout.rst``)
