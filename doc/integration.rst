@@ -620,16 +620,25 @@ macros                          eight ``fakeram7_256x256`` for records and paylo
                                 place of the eight ``fakeram_256x128``; the queue and stack
                                 macros as before. The drop analysis allows 3 mW for each
                                 256x256 macro, as for the 256x128
-timing models at SS, TT, FF     new, checked against flat timing (``checks/``)
+timing models at SS, TT, FF     new. Result bus at SS: west setup at most -45.1 ps, hold at
+                                most 191.4 ps, east clock to output 414.6 to 560.1 ps; at FF:
+                                setup at most -55.2 ps, hold at most 135.4 ps, clock to output
+                                236.9 to 296.4 ps
 SDC of both modes               release 1.5's constraints with the new tree's budgets
 core clock insertion            mean 277.8 ps at SS (221.6 in release 1.5), 209.4 ps at TT,
                                 171.9 ps at FF; min to max 261.7 to 290.8 ps at SS
+power                           39.49 mW at TT on the workload (39.16 in release 1.5), the
+                                specification's 27.5 mW allowance included; idle estimate
+                                31.3 mW (3.8 mW Liberty), the project's own figure
+static drop                     0.51% (0.50%), with ideal supplies on the M9 pins
 scan                            eight chains of 1,121 and 1,122 flops (1,085 in release 1.5) on
                                 the same ports, stitched by location in the new placement, so
                                 the order along each chain is new and test patterns must be
                                 made again
 ==============================  ================================================================
 
-The workload power, the static drop and the idle estimate are given in the record of release
-2.0. The chip keeps the ports, the port budgets, the clocks, resets and modes, and the test
-rules of release 1.5.
+The timing models were checked against flat timing of the routed database: the worst optimism
+is 0.65 ps at SS and 0.19 ps at FF, within the 5 ps bound. The chip keeps the ports, the port
+budgets, the clocks, resets and modes, and the test rules of release 1.5. The block's own skew
+is 40.7 ps at SS (run d1, the project's clock check), with the macro clock pins behind their
+gates counted.
