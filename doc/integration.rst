@@ -595,8 +595,10 @@ stream pins, south, M5      x 92.748 to 118.188 um, under the     x 67.788 to 93
 reserved M7 tracks          659, one in five                      465
 ==========================  ====================================  ====================================
 
-The tree-build block must write bit 124 of every internal record, which is child base bit 10 in
-release 2.0 and ignored by release 1.x. A tree of at most 1,024 nodes with that bit clear gives
+A node flit carries the node address in bits 20:10, so bit 20, reserved in release 1.x, is the
+address's top bit, and a peer that keys on the address must take 11 bits. The tree-build block
+must write bit 124 of every internal record, which is child base bit 10 in release 2.0 and
+ignored by release 1.x. A tree of at most 1,024 nodes with that bit clear gives
 release 1.5's streams, with bit 20 of every flit's node address zero. STATUS carries the loaded
 node count in bits 27:16, and ``REVISION`` reads 0x0200, so software tells the capacity from bits
 15:8.
