@@ -299,4 +299,4 @@ Records
 * *lp5: pack's function against release 1.1 by induction* (``lp5_pack_proof.rst``)
 * *Release 1.5* (``release_1.5.rst``)
 * *d1: the first layout of release 2.0* (``d1_first_2k_layout.rst``)
-* *Release 2.0, not yet released* (``release_2.0.rst``)
+* *Release 2.0* (``release_2.0.rst``)

@@ -1,14 +1,14 @@
 Release 2.0
 ===========
 
-Release 2.0 of ``let_builder`` is level ``let_builder_2k``, the first derivative of the
-product, and is not yet released: its release run passed, but the one clean-clone ``make
-signoff`` so far failed the level's record check (below). It is release 1.5 with a node store of 2,048 nodes in eight ``fakeram7_256x256`` macros, two
-nodes a word, 11-bit node addresses, STATUS's loaded count in bits 27:16 and ``REVISION``
-0x0200, laid out afresh in a die of 211.008 by 316.512 um (66,787 um2) with every pin on release
-1.5's edge and layer and in its order (run d1). Every other limit is release 1.5's. Releases 1.0
-(commit a2d0fb1), 1.1 (commit 7714e24), 1.2 (commit c95f7cb), 1.3 (commit c2a85d6), 1.4 (commit
-6e20b08) and 1.5 (commit 0e27df3) stand, and make rebuilds all six.
+Release 2.0 of ``let_builder`` is level ``let_builder_2k``, the first derivative of the product,
+released with the commit of this record. It is release 1.5 with a node store of 2,048 nodes in
+eight ``fakeram7_256x256`` macros, two nodes a word, 11-bit node addresses, STATUS's loaded
+count in bits 27:16 and ``REVISION`` 0x0200, laid out afresh in a die of 211.008 by 316.512 um
+(66,787 um2) with every pin on release 1.5's edge and layer and in its order (run d1). Every
+other limit is release 1.5's. Releases 1.0 (commit a2d0fb1), 1.1 (commit 7714e24), 1.2 (commit
+c95f7cb), 1.3 (commit c2a85d6), 1.4 (commit 6e20b08) and 1.5 (commit 0e27df3) stand, and make
+rebuilds all six.
 
 Verdicts
 --------
@@ -21,30 +21,39 @@ sign-off of let_builder_2k with            SIGNOFF PASS: 29 passed, lock 3 of 3,
 commit 4df3b1e                             figures were written to ``runs/signoff.csv``);
                                            47 min beside a clean-clone run
 release run of let_builder_2k              SIGNOFF PASS with the release bars: 30 passed, lock
-                                           (3 of 3), frozen (2 of 2), goals (5 of 5) and
+(``--release``), commit ad114b9            (3 of 3), frozen (2 of 2), goals (5 of 5) and
                                            record (24 of 24) included, nothing open or not
                                            run, beside a clean-clone run
-(``--release``), commit ad114b9
 ``make signoff SIGNOFF_FLAGS=--release``   let_builder: SIGNOFF PASS, 28 passed;
-from a clean clone, commit 4df3b1e         let_builder_eco1, let_builder_1ghz, let_builder_lp,
-                                           let_builder_compact and let_builder_eco2: SIGNOFF
-                                           PASS, 29 passed each; every report a release run
-                                           with nothing not run; every own check of those six
-                                           levels passed and each spoiled case failed, and the
-                                           hand-off packages of 1.4 (174 files) and 1.5 (176
+from a clean clone, commit 9647341         let_builder_eco1, let_builder_1ghz, let_builder_lp,
+                                           let_builder_compact, let_builder_eco2 and
+                                           let_builder_2k: SIGNOFF PASS, 29 passed each; every
+                                           report a release run with nothing not run (lock,
+                                           antenna, rebuilt, levels and faults not applicable,
+                                           and frozen for 1.0); record 24 of 24 for 2.0, with
+                                           every figure of run d1 again (setup +70.2 ps at SS,
+                                           hold +9.6 ps at FF, power 39.49 mW, drop 0.51%).
+                                           Every own check of the seven levels passed and each
+                                           spoiled case failed, and the hand-off packages of
+                                           1.4 (174 files), 1.5 (176 files) and 2.0 (161
                                            files) have a clean tree and pass their LEF and
-                                           Liberty checks. let_builder_2k: SIGNOFF FAIL with 28 passed, record
-                                           alone failed, because ``runs/signoff.csv`` had no
-                                           row for the level at 4df3b1e (the rows came with
-                                           commit a843253); its own checks all passed and the
-                                           2.0 hand-off (161 files, tree clean) passed its LEF
-                                           and Liberty checks. 3 h 33 min in all, so a clean
-                                           clone at a commit with the rows is still to run. The final
-                                           DEFs of all seven levels, 1.2 and 2.0 included,
-                                           equal those built in the project; at most 32.5 of
-                                           the machine's 47 GB were in use. The clone lies
-                                           outside the project's folder, so the lock check had
-                                           nothing to compare
+                                           Liberty checks (2.0: worst optimism 0.65 ps at SS,
+                                           0.19 ps at FF). 3 h 21 min 57 s in all, 1.0 first
+                                           and then two streams; at most 36.3 of the
+                                           machine's 47 GB in use. The final DEFs of all
+                                           seven levels equal those built in the project. The
+                                           clone lies outside the project's folder, so the
+                                           lock check had nothing to compare
+CI of the landing of commit 9647341        passed, in 1026 s (17 min 6 s), within the 20
+                                           minutes
+an earlier clean-clone run, commit         let_builder to let_builder_eco2: SIGNOFF PASS as
+4df3b1e                                    release runs, every own check and hand-off passed;
+                                           let_builder_2k: SIGNOFF FAIL with 28 passed, the
+                                           record check alone failed, because
+                                           ``runs/signoff.csv`` had no row for the level at
+                                           that commit (the rows came with commit a843253);
+                                           3 h 33 min, at most 32.5 GB; superseded by the run
+                                           at 9647341
 own checks of the 2.0 level, layout of     every one passed, each spoiled case failed (record
 run d1 (``make derivative-checks``)        d1), with the bench patch of commit 5f7b355; the
                                            bench was restructured after them (commit 84dfef1)
