@@ -24,6 +24,10 @@ release run of let_builder_2k              SIGNOFF PASS with the release bars: 3
 (``--release``), commit ad114b9            (3 of 3), frozen (2 of 2), goals (5 of 5) and
                                            record (24 of 24) included, nothing open or not
                                            run, beside a clean-clone run
+release run of let_builder_2k              SIGNOFF PASS with the release bars: 30 passed, lock
+(``--release``), commit 8c9bbb2, after     (3 of 3), frozen (2 of 2), goals (5 of 5) and
+the release commit                         record (24 of 24) included, nothing open or not
+                                           run, in 27 min 58 s on a quiet machine
 ``make signoff SIGNOFF_FLAGS=--release``   let_builder: SIGNOFF PASS, 28 passed;
 from a clean clone, commit 9647341         let_builder_eco1, let_builder_1ghz, let_builder_lp,
                                            let_builder_compact, let_builder_eco2 and
