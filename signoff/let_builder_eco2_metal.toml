@@ -1,9 +1,8 @@
-include = "signoff/let_builder_eco2.limits.toml"
+include = "signoff/let_builder_eco2_metal.limits.toml"
 design = "eco/eco2_metal_design.json"
 
 # the metal-only edit of release 1.5's REVISION field, shown once on a copy of the 1.5 layout
-# (0x0106); its rtl is release 1.5's with that value. The bench holds the specification's 0x0105,
-# so this configuration is run with --only the frozen, equivalence and layout checks.
+# (0x0106); its rtl and bench are release 1.5's with that value
 [files]
 synth = "build/eco2-metal/synth.v"
 def = "build/eco2-metal/final.def"
