@@ -165,10 +165,12 @@ include derivative/cases.mk
 # fails the target. make signoff signs off release 1.0 first, since every later level reads its
 # routed DEF, and then the other six in two streams side by side, one sign-off each at a time.
 # 1.1 comes before 1.3, because the 1.3 idle estimate reads its routed DEF, 1.5 after 1.4,
-# whose routed database and hand-off it starts from, and 2.0 after 1.5, whose pins it keeps.
+# whose routed database and hand-off it starts from, the metal-only edit after 1.5, whose routed
+# database it copies, and 2.0 after 1.5, whose pins it keeps.
 # Three whole sign-offs at once ran the machine's 47 GB out of memory.
-SIGNOFF_LEVELS := let_builder let_builder_eco1 let_builder_1ghz let_builder_lp let_builder_compact let_builder_eco2 let_builder_2k
-SIGNOFF_STREAMS := let_builder_eco1,let_builder_lp,let_builder_1ghz let_builder_compact,let_builder_eco2,let_builder_2k
+SIGNOFF_LEVELS := let_builder let_builder_eco1 let_builder_1ghz let_builder_lp let_builder_compact let_builder_eco2 let_builder_eco2_metal \
+  let_builder_2k
+SIGNOFF_STREAMS := let_builder_eco1,let_builder_lp,let_builder_1ghz let_builder_compact,let_builder_eco2,let_builder_eco2_metal,let_builder_2k
 .PHONY: $(addprefix signoff-,$(SIGNOFF_LEVELS))
 signoff-let_builder: $(FLOW_DIR)/final.gds
 	@failed=""; \
@@ -214,6 +216,16 @@ signoff-let_builder_eco2: $(FLOW_DIR)/final.def
 	$(MAKE) --no-print-directory handoff HANDOFF_LEVEL=let_builder_eco2 || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff-let_builder_eco2: failed:$$failed"; exit 1; fi
 
+# the metal-only edit of the 1.5 REVISION field, on a copy of the routed 1.5 database
+signoff-let_builder_eco2_metal: $(FLOW_DIR)/final.def
+	@$(MAKE) --no-print-directory eco2-metal
+	@failed=""; \
+	signoff run signoff/let_builder_eco2_metal.toml --out build/signoff-eco2-metal $(SIGNOFF_FLAGS) || failed="$$failed let_builder_eco2_metal"; \
+	$(MAKE) --no-print-directory eco2-metal-layers || failed="$$failed eco2-metal-layers"; \
+	$(MAKE) --no-print-directory eco2-metal-equiv > $(METAL_DIR)/equiv.log 2>&1 || failed="$$failed eco2-metal-equiv"; \
+	echo "edited netlist: $$(grep -E $(EQUIV_VERDICT) $(METAL_DIR)/equiv.log || echo "no verdict, see $(METAL_DIR)/equiv.log")"; \
+	if [ -n "$$failed" ]; then echo "signoff-let_builder_eco2_metal: failed:$$failed"; exit 1; fi
+
 signoff-let_builder_2k: $(FLOW_DIR)/final.def
 	@$(MAKE) --no-print-directory derivative-gds $(DERIVATIVE_START)
 	@failed=""; \
@@ -236,7 +248,7 @@ signoff:
 	    done ) & \
 	done; wait; \
 	[ -e build/signoff-streams/failed ] && failed="$$failed $$(cat build/signoff-streams/failed | tr '\n' ' ')"; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: the seven levels and their checks passed"
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; echo "signoff: the seven levels, the metal-only edit and their checks passed"
 
 signoff-slack: $(FLOW_DIR)/final.def
 	signoff run signoff/let_builder.toml --only slack,electrical --out build/signoff-slack

@@ -85,8 +85,9 @@ eco2-equiv-bad: $(ECO2_DIR)/final.def $(ECO2_DIR)/synth.v lp-sources
 	@echo "the changed netlist failed against the 1.4 rtl at ahb_hrdata, as it must"
 
 # The metal-only edit of the field, shown once on a copy of the 1.5 database: REVISION set to
-# METAL_VALUE (bit 0 from one to zero, bit 1 from zero to one), with the rtl of that value for its
-# equivalence. It is a demonstration, outside make signoff and ci.
+# METAL_VALUE (bit 0 from one to zero, bit 1 from zero to one), with the rtl and the bench of that
+# value in the edit's own copy of the 1.5 sources. The value is set here rather than by a patch in
+# eco/, whose REVISION patches the 1.5 and 2.0 series pick up by name.
 METAL_DIR := build/eco2-metal
 METAL_SRC := $(METAL_DIR)/src
 METAL_VALUE := 0x0106
@@ -100,6 +101,8 @@ $(METAL_SRC)/applied: $(METAL_DIR)/stamps/sources.sha
 	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(METAL_SRC)/
 	sed -i "s/\.VALUE(16'h0105)/.VALUE(16'h$(subst 0x,,$(METAL_VALUE)))/" $(METAL_SRC)/rtl/let_regs.sv
 	grep -q "VALUE(16'h$(subst 0x,,$(METAL_VALUE)))" $(METAL_SRC)/rtl/let_regs.sv
+	sed -i "s/REVISION_VALUE = 32'h0000_0105;/REVISION_VALUE = 32'h0000_$(subst 0x,,$(METAL_VALUE));/" $(METAL_SRC)/tb/let_builder_tb.sv
+	grep -q "REVISION_VALUE = 32'h0000_$(subst 0x,,$(METAL_VALUE));" $(METAL_SRC)/tb/let_builder_tb.sv
 	touch $@
 
 $(METAL_DIR)/stamps/synth.sha: FORCE $(METAL_SRC)/applied
@@ -135,10 +138,9 @@ eco2-metal-equiv: $(METAL_DIR)/final.def $(METAL_DIR)/synth.v
 	$(MAKE) --no-print-directory eco2-equiv ECO2_EQUIV_RTL="$(METAL_RTL_FILES)" ECO2_EQUIV_NET=$(METAL_DIR)/final.v \
 	  ECO2_EQUIV_STAGES=$(METAL_DIR)/stages ECO2_EQUIV_DIR=$(realpath build)/eco2-metal/equiv
 
-# the bench holds the specification's 0x0105, so the edit is checked by the frozen, equivalence
-# and layout groups alone
+# the whole sign-off of the edit, with the bench expecting its value
 eco2-metal-signoff: eco2-metal
-	signoff run signoff/let_builder_eco2_metal.toml --only frozen,equiv,rtl,layout --out build/signoff-eco2-metal
+	signoff run signoff/let_builder_eco2_metal.toml --out build/signoff-eco2-metal $(SIGNOFF_FLAGS)
 
 # the own checks of release 1.4 on the changed layout: skew and insertion, Vt share, the clock
 # wiring rules, scan shift, the four-state run on the 1.5 rtl, the floorplan check held to the 1.4
