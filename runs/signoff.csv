@@ -126,6 +126,27 @@ let_builder_eco2,setup_slack_ns,0.06483
 let_builder_eco2,synth_cells,31382
 let_builder_eco2,timed_endpoints,39218
 let_builder_eco2,wire_length_um,422825
+let_builder_eco2_metal,bench_descent_cycles,7
+let_builder_eco2_metal,bench_sibling_stall_cycles,0
+let_builder_eco2_metal,bench_stream_gap_cycles,1
+let_builder_eco2_metal,bench_workload_cycles,3618
+let_builder_eco2_metal,bench_workload_end_ns,4292
+let_builder_eco2_metal,bench_workload_flits_sent,1862
+let_builder_eco2_metal,bench_workload_nodes_tested,816
+let_builder_eco2_metal,bench_workload_start_ns,36
+let_builder_eco2_metal,cell_area_um2,6255.62
+let_builder_eco2_metal,core_area_um2,32178.3
+let_builder_eco2_metal,die_area_um2,33206.8
+let_builder_eco2_metal,excepted_endpoints,324
+let_builder_eco2_metal,exceptions,6
+let_builder_eco2_metal,hold_slack_ns,0.008155
+let_builder_eco2_metal,max_delays_ns,1.176
+let_builder_eco2_metal,period_ns,1.176
+let_builder_eco2_metal,power_mw,39.1557
+let_builder_eco2_metal,setup_slack_ns,0.06483
+let_builder_eco2_metal,synth_cells,31667
+let_builder_eco2_metal,timed_endpoints,39218
+let_builder_eco2_metal,wire_length_um,422823
 let_builder_lp,bench_descent_cycles,7
 let_builder_lp,bench_sibling_stall_cycles,0
 let_builder_lp,bench_stream_gap_cycles,1
