@@ -55,13 +55,21 @@ derivative-bench-sim: derivative-sources
 	[ $$failed -eq 0 ] && echo "derivative-bench-sim: twelve runs passed" || { echo "derivative-bench-sim FAIL"; exit 1; }
 
 # Spoiled copies of the sources, each with the run that must fail on it: a store that drops the
-# beat at an even load_last (twice), one that writes by address bits 9:8, a walker that bounds
-# descents on 10 bits of the count, one that checks the child range against 11 bits of it, a STATUS
-# count in 26:16, and a bench that keeps bit 124 of the released trees.
+# beat at an even load_last (twice), one that drops it only at addresses of 1,024 or more, one that
+# writes by address bits 9:8, a walker that bounds descents on 10 bits of the count, one that checks
+# the child range against 11 bits of it, a STATUS count in 26:16, and a bench that keeps bit 124 of
+# the released trees.
 DERIVATIVE_BENCH_BAD := store_2k_even_last_dropped:rtl/let_store.sv:races store_2k_even_last_dropped:rtl/let_store.sv:clear_errors \
+  store_2k_even_last_upper_dropped:rtl/let_store.sv:clear_errors \
   store_2k_write_bank_low:rtl/let_store.sv:figures walker_2k_bound_10_bits:rtl/let_walker.sv:malformed \
   walker_2k_range_11_bits:rtl/let_walker.sv:clear_errors regs_2k_status_11_bits:rtl/let_regs.sv:figures \
   bench_2k_bit_124_kept:tb/let_builder_tb.sv:workload
+
+# The upper even last beat is met only by the store edges' load of 2,047 beats, so the first error
+# must come after that section's first pass, in a pass on that load (steps 5 and 6 of the edges
+# suite) at node 2,046.
+DERIVATIVE_BENCH_UPPER_LOG = $(DERIVATIVE_BENCH_DIR)/bad/store_2k_even_last_upper_dropped-clear_errors/clear_errors.log
+DERIVATIVE_BENCH_UPPER_FIRST := 'step [56], flit [0-9]*: .* address 2046'
 
 derivative-bench-sim-bad: derivative-sources
 	@failed=0; for spoiled in $(DERIVATIVE_BENCH_BAD); do \
@@ -75,4 +83,10 @@ derivative-bench-sim-bad: derivative-sources
 	  elif [ $$status -eq 124 ] || ! grep -q '^BENCH FAIL' $$copy/$$run.log; then \
 	    echo "$$name: +test=$$run reached no verdict (exit $$status), see $$copy/$$run.log"; failed=1; \
 	  else echo "$$name: +test=$$run failed, as it must"; grep -m 2 '^ERROR' $$copy/$$run.log | sed 's/^/  /'; fi; \
-	done; [ $$failed -eq 0 ] && echo "derivative-bench-sim-bad: every spoiled copy failed its run" || { echo "derivative-bench-sim-bad FAIL"; exit 1; }
+	done; \
+	first=$$(grep -m 1 '^ERROR' $(DERIVATIVE_BENCH_UPPER_LOG)); \
+	if awk '/^store edges: / { edges = 1 } /^ERROR/ { exit !edges }' $(DERIVATIVE_BENCH_UPPER_LOG) \
+	  && echo "$$first" | grep -q $(DERIVATIVE_BENCH_UPPER_FIRST); then \
+	  echo "store_2k_even_last_upper_dropped: the first error is in the store edges, on the load of 2,047 beats"; \
+	else echo "store_2k_even_last_upper_dropped: the first error is not in a pass on the load of 2,047 beats: $${first:-none}"; failed=1; fi; \
+	[ $$failed -eq 0 ] && echo "derivative-bench-sim-bad: every spoiled copy failed its run" || { echo "derivative-bench-sim-bad FAIL"; exit 1; }

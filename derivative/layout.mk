@@ -59,6 +59,7 @@ DERIVATIVE_CHECK_ARGS = $(DERIVATIVE_ARGS) CHECK_DEF=$(DERIVATIVE_FLOW)/final.de
   MACRO_MODELS="$(DERIVATIVE_MODELS)"
 DERIVATIVE_GATE_CHECKS := derivative-check-gates derivative-check-gates-bad derivative-check-counters derivative-check-counters-bad \
   derivative-check-gate-tree derivative-check-gate-tree-bad derivative-check-lane-hold derivative-check-lane-hold-bad \
+  derivative-check-gates-survivors derivative-check-store-reads derivative-check-store-reads-bad \
   derivative-store-proof derivative-store-proof-bad derivative-cases derivative-cases-bad
 .PHONY: derivative-checks derivative-equiv derivative-paths derivative-idle
 derivative-checks: derivative-sources
