@@ -2,24 +2,33 @@
 // below the loaded count returns the beat last loaded at A. A record read (issue) gives the low
 // half of the beat in record three cycles later, and a payload read gives the high half with
 // payload_valid two cycles later. A is one free address held constant, so the proof covers every
-// half, word and bank.
+// half, word and bank. Every macro write follows the specification's access rule, and after a
+// load that ends on an even address the odd half of its last word is zero.
 //
 // Left out:
 // - Every store macro is cut to its word A[8:1], a register written as the macro writes it, and
 //   only the two macros of bank A[10:9] keep even that word. Every other read gives free data, so
-//   nothing is proved of two addresses together. The zero half after an even load_last, words at
-//   or past the count and words written before a core reset are not checked.
+//   nothing is proved of two addresses together. Words at or past the count, other than the
+//   zero odd half after an even last beat, and words written before a core reset are not checked.
 // - The cut gives free data in each cycle after a read of another word or a cycle without a read,
 //   where the macro model gives x or holds its last read.
-// - A read is checked only if it is issued while the tree is loaded, in a cycle without a beat,
-//   and no core reset comes before its data. Reads during a load are not checked.
-// - The number of writes, their banks and the gate pulses are checked only through their effect
-//   on word A.
+// - Reads are assumed to wait for the load (reads_outside_load): no issue or payload_read while
+//   loading or in a cycle with a beat, as the interface manual (let_builder interface, section
+//   Where requests meet) requires of the walker, sender and pack. The store read checker, bound
+//   into let_store over the twelve bench runs, discharges it. The assumption carries weight,
+//   because a read that meets an even beat takes the write address and returns the old word
+//   flagged valid.
+// - A read is checked only if no core reset comes before its data.
+// - Macro reads are checked only through the data they return, so a needless read enable or
+//   gate pulse is not caught.
 // - scan_en is 0, and every gate is its kit cell's function taken as an enable of the one clock,
 //   so gate timing, glitches and shift are not covered. Power-up without a core reset is not
 //   covered.
+// - Task midload starts in a load from the relations alone and runs seven cycles from a write
+//   index of 252 to 255, so it searches for faults near address 256 and proves nothing.
 module store_proof #(
-  parameter bit INVARIANTS = 1'b1
+  parameter bit READS_ONLY = 1'b0,
+  parameter bit START_IN_LOAD = 1'b0
 ) (
   input logic         clk,
   input logic         rst_n,
@@ -74,22 +83,28 @@ module store_proof #(
 
   store_free_constant #(11) u_watch_address (.value(watch_address));
 
-  // start in core reset
+  // first cycle
   logic first = 1'b1;
+  logic started;
 
   always_ff @(posedge clk) begin
     first <= 1'b0;
   end
 
+  assign started = START_IN_LOAD || !first;
+
+  // reads wait for the load
   always_comb begin
-    if (first) begin
-      start_in_reset: assume (!rst_n);
-    end
+    reads_outside_load: assume (!(issue || payload_read) || !(loading || load_accept));
   end
 
   // macro cut on the word that holds A
   logic [255:0] record_words [BANKS];
   logic [255:0] payload_words [BANKS];
+  logic [BANKS-1:0] record_writes;
+  logic [BANKS-1:0] payload_writes;
+  logic [7:0]   record_write_words [BANKS];
+  logic [7:0]   payload_write_words [BANKS];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     always_comb begin
@@ -101,6 +116,12 @@ module store_proof #(
 
     assign record_words[bank] = u_store.g_bank[bank].u_record.u_macro.word;
     assign payload_words[bank] = u_store.g_bank[bank].u_payload.u_macro.word;
+
+    // macro writes at the pins
+    assign record_writes[bank] = u_store.g_bank[bank].u_record.u_macro.ce_in && u_store.g_bank[bank].u_record.u_macro.we_in;
+    assign payload_writes[bank] = u_store.g_bank[bank].u_payload.u_macro.ce_in && u_store.g_bank[bank].u_payload.u_macro.we_in;
+    assign record_write_words[bank] = u_store.g_bank[bank].u_record.u_macro.addr_in;
+    assign payload_write_words[bank] = u_store.g_bank[bank].u_payload.u_macro.addr_in;
   end
 
   // reference load: beats from address 0 until load_last or the 2,048th beat
@@ -131,66 +152,133 @@ module store_proof #(
   end
 
   // the count at the ports, from the cycle after the reset
+  logic count_ok;
+
+  assign count_ok = node_count == loaded_count && loading == in_load &&
+                    tree_loaded == (!in_load && loaded_count != '0);
+
   always_comb begin
-    if (!first) begin
-      count_match: assert (node_count == loaded_count && loading == in_load &&
-                           tree_loaded == (!in_load && loaded_count != '0));
+    if (started) begin
+      count_match: assert (count_ok);
     end
   end
 
-  // The relations below make the induction close. They are asserted as well, and a bounded
-  // check of the reads alone leaves them out.
-  logic invariants;
+  // access rule: a write in the cycle after an odd beat or an even last beat, to the bank and
+  // word of that beat, in both stores, and no other write
+  logic             write_due;
+  logic [10:0]      write_address;
+  logic [BANKS-1:0] due_banks;
+  logic             access_ok;
 
-  assign invariants = INVARIANTS && !first;
+  always_ff @(posedge clk) begin
+    write_due <= rst_n && load_accept && (next_address[0] || load_last);
+    write_address <= next_address;
+  end
+
+  assign due_banks = write_due ? BANKS'(1) << write_address[10:9] : '0;
+  assign access_ok = record_writes == due_banks && payload_writes == due_banks &&
+                     (!write_due || record_write_words[write_address[10:9]] == write_address[8:1] &&
+                                    payload_write_words[write_address[10:9]] == write_address[8:1]);
+
+  // odd half of A's word after an even last beat there, until the word is written again
+  logic [255:0] record_word;
+  logic [255:0] payload_word;
+  logic         zero_half;
+  logic         zero_ok;
+
+  assign record_word = record_words[watch_address[10:9]];
+  assign payload_word = payload_words[watch_address[10:9]];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zero_half <= 1'b0;
+    end else if (write_due && write_address[10:1] == watch_address[10:1]) begin
+      zero_half <= !write_address[0];
+    end
+  end
+
+  assign zero_ok = !zero_half || record_word[255:128] == '0 && payload_word[255:128] == '0;
+
+  // the reads task checks the reads alone
+  logic checked;
+
+  assign checked = !READS_ONLY && started;
+
+  always_comb begin
+    if (checked) begin
+      access_rule: assert (access_ok);
+      odd_zero: assert (zero_ok);
+    end
+  end
+
+  // The relations below make the induction close. They are asserted as well.
 
   // load index and count
-  always_comb begin
-    if (invariants) begin
-      index_match: assert (u_store.write_index == next_address);
-      load_shape: assert (in_load ? loaded_count == {1'b0, next_address} && loaded_count != '0 :
-                                    next_address == '0 && loaded_count <= 12'(NODES));
-    end
-  end
+  logic index_ok;
+  logic shape_ok;
 
-  // a store write is the last beat taken, to its own bank of both stores
-  always_comb begin
-    if (invariants && u_store.write_q) begin
-      write_target: assert ({1'b0, u_store.record_addr} + 1'b1 == loaded_count &&
-                            u_store.payload_addr_q == u_store.record_addr &&
-                            u_store.record_enable == BANKS'(1) << u_store.record_addr[10:9] &&
-                            u_store.payload_enable == BANKS'(1) << u_store.record_addr[10:9]);
-    end
-  end
+  assign index_ok = u_store.write_index == next_address;
+  assign shape_ok = in_load ? loaded_count == {1'b0, next_address} && loaded_count != '0 :
+                              next_address == '0 && loaded_count <= 12'(NODES);
+
+  // a store write is the last beat taken, to its own bank of both stores, and an even one ends
+  // the load
+  logic target_ok;
+  logic due_ok;
+
+  assign target_ok = !u_store.write_q ||
+                     {1'b0, u_store.record_addr} + 1'b1 == loaded_count &&
+                     u_store.payload_addr_q == u_store.record_addr &&
+                     u_store.record_enable == BANKS'(1) << u_store.record_addr[10:9] &&
+                     u_store.payload_enable == BANKS'(1) << u_store.record_addr[10:9];
+  assign due_ok = !write_due || {1'b0, write_address} + 1'b1 == loaded_count && (write_address[0] || !in_load);
 
   // beat at A: held, on its way to the macros, or in the word
   logic         watch_taken;
   logic         watch_held;
   logic         watch_pending;
   logic [255:0] pair_beat;
-  logic [255:0] record_word;
-  logic [255:0] payload_word;
   logic [255:0] watch_stored;
+  logic         held_ok;
+  logic         pending_ok;
+  logic         stored_ok;
 
   assign watch_taken = {1'b0, watch_address} < loaded_count;
   assign watch_held = loaded_count == {1'b0, watch_address} + 1'b1 && !watch_address[0];
   assign watch_pending = u_store.write_q && u_store.record_addr[10:1] == watch_address[10:1];
   assign pair_beat = {u_store.pair_payload, u_store.pair_record};
-
-  assign record_word = record_words[watch_address[10:9]];
-  assign payload_word = payload_words[watch_address[10:9]];
   assign watch_stored = watch_address[0] ? {payload_word[255:128], record_word[255:128]} :
                                            {payload_word[127:0], record_word[127:0]};
 
+  assign held_ok = !watch_held || pair_beat == watch_beat;
+  assign pending_ok = !(watch_taken && watch_pending) ||
+                      (watch_address[0] ? u_store.write_data : pair_beat) == watch_beat;
+  assign stored_ok = !(watch_taken && !watch_pending && !(watch_held && in_load)) ||
+                     watch_stored == watch_beat;
+
   always_comb begin
-    if (invariants && watch_held) begin
-      held_beat: assert (pair_beat == watch_beat);
+    if (checked) begin
+      index_match: assert (index_ok);
+      load_shape: assert (shape_ok);
+      write_target: assert (target_ok);
+      due_beat: assert (due_ok);
+      held_beat: assert (held_ok);
+      pending_beat: assert (pending_ok);
+      stored_beat: assert (stored_ok);
     end
-    if (invariants && watch_taken && watch_pending) begin
-      pending_beat: assert ((watch_address[0] ? u_store.write_data : pair_beat) == watch_beat);
+  end
+
+  // Task midload starts with every relation and rule holding, a few beats below address 256. That
+  // is the first address whose bits 9:8 differ from the bank bits 10:9, so a fault there shows
+  // within a few cycles and not after 256 beats.
+  always_comb begin
+    if (first && !START_IN_LOAD) begin
+      start_in_reset: assume (!rst_n);
     end
-    if (invariants && watch_taken && !watch_pending && !(watch_held && in_load)) begin
-      stored_beat: assert (watch_stored == watch_beat);
+    if (first && START_IN_LOAD) begin
+      start_in_load: assume (rst_n && in_load && next_address >= 11'd252 && next_address <= 11'd255 &&
+                             count_ok && access_ok && zero_ok && index_ok && shape_ok && target_ok &&
+                             due_ok && held_ok && pending_ok && stored_ok);
     end
   end
 
@@ -226,12 +314,20 @@ module store_proof #(
     end
   end
 
-  // reads that the cover task must reach, in both halves
-  always_comb begin
-    record_even: cover (record_check[3] && !watch_address[0]);
-    record_odd: cover (record_check[3] && watch_address[0]);
-    payload_even: cover (payload_check[2] && !watch_address[0]);
-    payload_odd: cover (payload_check[2] && watch_address[0]);
+  // what the cover tasks must reach
+  if (START_IN_LOAD) begin : g_cover_load
+    always_comb begin
+      index_reaches_256: cover (u_store.write_index >= 11'd256);
+      write_reaches_256: cover (write_due && write_address >= 11'd256);
+    end
+  end else begin : g_cover_reads
+    always_comb begin
+      record_even: cover (record_check[3] && !watch_address[0]);
+      record_odd: cover (record_check[3] && watch_address[0]);
+      payload_even: cover (payload_check[2] && !watch_address[0]);
+      payload_odd: cover (payload_check[2] && watch_address[0]);
+      odd_zero_held: cover (started && zero_half);
+    end
   end
 
 endmodule
