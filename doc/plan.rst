@@ -1267,8 +1267,14 @@ A proof of the store unit on its own shows that after any sequence of loads a re
 address below the loaded count returns the beat loaded there, in either half and bank. Eight
 whole macro models (524,288 bits) would not close by induction, so the property is stated for
 one free address held constant, with the macros cut to a model of the word that holds it. The
-proof's own file says what that leaves out. A store with a half swapped, and one that drops
-the beat at an even ``load_last``, must fail it.
+proof's own file says what that leaves out. It also holds every macro write to the table of
+macro accesses above, and the odd half of a word to zero after an even last beat. It assumes
+that no record or payload read comes while the store is loading or in a cycle with a beat, as
+the interface manual requires (section Where requests meet), and a checker bound into the store
+unit holds that over every bench run. A store with a half swapped, one that drops the beat at an even ``load_last``,
+one that writes on every beat, one that keeps old data in the odd half and one that takes the
+bank from address bits 9:8 must fail it. The last agrees with the design below address 256, so
+it is checked from a start in a load just below that address rather than from reset.
 
 Protocol models
 ---------------
