@@ -773,6 +773,173 @@ a larger die and the make signoff budget were found sound. The five findings:
      - the store proof and its two spoiled stores (``make derivative-store-proof`` and
        ``derivative-store-proof-bad``)
 
+Release 2.0.1 plan review
+-------------------------
+
+The plan to close the verification gaps of release 2.0 and to sign off the metal-only edit of
+release 1.5 whole, with no change to any design, was read by one reader against the release 2.0
+specification, interface manual, store proof, bench patch, make targets and records. Five
+findings, each fixed in the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - V-1
+     - A spoiled store that writes the whole word on every even beat was to fail a widened proof.
+       Loads rise from address 0 and every odd beat rewrites the word that its even beat wrote,
+       so no loaded node changes, the bench passes on that store, and no property of the reads
+       can fail it. Tracking both nodes of a word adds nothing that the free address does not
+       already cover.
+     - medium
+     - the harness asserts the specification's access rule (a macro write only after an odd beat
+       or an even last beat, ceil(N/2) writes a load) as ``access_rule``; the two-node item is
+       dropped
+     - ``make derivative-store-proof`` (proof by induction with the rule); ``make
+       derivative-store-proof-bad``: the every-beat store fails ``access_rule`` at step 3 of the
+       base case, and no read fails beside it
+   * - V-2
+     - Address bits 9:8 and 10:9 agree below 256, so a store that takes the bank from bits 9:8
+       gives a counterexample from reset only after about 263 steps, against a base depth of 8 and
+       a task time-out of 900 s, inside ``make derivative-checks``.
+     - medium
+     - task ``midload`` starts in a load with no reset, the harness's relations assumed at its
+       first step and the write index free from 252 to 255; no check from reset is kept
+     - ``midload`` passes on the design in seven steps with writes at 256 and above covered; the
+       bank store fails it on ``access_rule`` and ``write_target`` at step 2. A bounded check
+       from reset to depth 262 was still at step 255 after 15 minutes and was stopped, so no
+       target holds it
+   * - V-3
+     - The proof left reads during a load out, and in release 2.0 a read that meets an even beat
+       takes the write address and returns the old word flagged valid. The harness has the reads
+       as free inputs, so a property of the walker can't be proved there, and the bench would see
+       a collision only by chance.
+     - high
+     - the harness assumes no record or payload read while loading or in a cycle with a beat
+       (``reads_outside_load``), listed as left out; a checker bound into ``let_store`` holds the
+       assumption over the twelve bench runs
+     - ``make derivative-check-store-reads`` and ``derivative-check-store-reads-bad`` (row C-2)
+   * - V-4
+     - The metal-only edit's configuration included release 1.5's limits under another name, so
+       its lock item fails. ``runs/signoff.csv`` had no rows for it, so the first whole run fails
+       on record. A bench patch named like release 1.5's REVISION patches would be applied to the
+       1.5 and 2.0 sources, making the 1.5 bench expect 0x0106 and the 2.0 bench patch fail.
+     - high
+     - the lock holds release 1.5's limits under the edit's name; the expected value is set in the
+       edit's own source copy; one ``--record`` run, its rows committed, then a second run
+     - ``--only lock`` (3 of 3, commit 7f15e0d), the ``--record`` run at e8f0ff9 and the run with
+       the record check at 2738d05 (row C-9, record e3)
+   * - V-5
+     - Recording ``let_builder_2k`` again after the bench change would write all of its recorded
+       figures afresh without comparing them, power among them, so a new section in the workload
+       run or a stale build would replace release 2.0's figures silently.
+     - medium
+     - no new section in the workload run; the level is signed off whole with ``--release`` and
+       without ``--record``, against release 2.0's rows
+     - ``signoff run signoff/let_builder_2k.toml --release`` at commit 6d5d5b0, with the opening
+       trees replayed whole: SIGNOFF PASS, 30 passed, record 24 of 24 against release 2.0's rows,
+       every figure of run d1 again, so nothing was recorded again (record *Release 2.0.1*)
+
+The checks that release 2.0.1 adds, and what each covers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 27 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C-1
+     - The store proof did not check the number of macro writes or the odd half of a word after an
+       even last beat. The old harness proved the every-beat store by induction, and a store that
+       leaves the odd half with old data passes the bounded check of the reads.
+     - medium
+     - ``access_rule`` at every macro's pins (a write exactly in the cycle after an odd beat or an
+       even last beat, to that beat's bank in both stores and to word bits 8:1), and ``odd_zero``
+       on the cut word from the even last write until the word is written again or a core reset
+     - ``make derivative-store-proof``: induction passes with both (47 s) and the cover reaches
+       ``odd_zero_held`` at step 4; ``derivative-store-proof-bad``: the every-beat store fails
+       ``access_rule`` at step 3, ``tests/cases/store_odd_half_kept.sed`` fails ``odd_zero`` at
+       step 4, the even-last-dropped store fails ``access_rule`` at step 3, and the half-swapped
+       store fails ``record_read`` at step 6
+   * - C-2
+     - The assumption that no read meets a load was not checked in the design around the store.
+     - high
+     - ``derivative/let_store_read_checks.sv``, bound into ``let_store``, fails any ``issue`` or
+       ``payload_read`` while ``loading`` or ``load_accept`` is high, and any unknown value, out of
+       reset
+     - ``make derivative-check-store-reads``: twelve runs pass, 40,668 record and 15,358 payload
+       reads, 41,384 cycles with a load, none failed; ``-bad``: a pass start that drops
+       ``~load_accept`` starts on the first beat of a load in ``races`` and fails the checker with
+       a record read while loading. A start that drops ``~loading`` alone finds ``tree_loaded`` low
+       and reads nothing, so only the bench fails it; no spoiled case fails the beat-cycle term
+   * - C-3
+     - Follow-up of K-5: the bank store gave only an induction failure, not a counterexample.
+     - medium
+     - task ``midload`` (V-2)
+     - ``make derivative-store-proof-bad``: counterexample at step 2, ``access_rule`` and
+       ``write_target``
+   * - C-4
+     - The even-last check of ``clear_errors`` (the store edges' load of 2,047 beats) was never
+       seen to fail on its own: the even-last-dropped store fails that run first at node 52.
+     - low
+     - ``tests/cases/store_2k_even_last_upper_dropped.sed`` drops the even last beat only at
+       addresses of 1,024 and above
+     - ``make derivative-bench-sim-bad``: ``clear_errors`` fails, and its first error is in a pass
+       on the store edges' load at node 2,046
+   * - C-5
+     - The stuck-open survivors' case of release 1.3 was run on 2.0 by hand only.
+     - low
+     - ``make derivative-check-gates-survivors`` in ``make derivative-checks``
+     - the flits, copy and stack gates forced open each fail the gate checker alone (8,878, 6,013
+       and 10,485 failed edges) with all 59 checks reported, while the bench passes
+   * - C-6
+     - Release 2.0 survivor 10: the reset term of the FLITS_SENT gate's enable stuck at one
+       (``~rst_n`` in ``u_status.u_flits_gate``), so the gate passes every edge.
+     - low
+     - none in the design: ``let_status`` is release 1.5's, and the counter's next state keeps its
+       own event, reset and clear, so an open gate changes no register and no port at any address
+       width
+     - killed outside the sign-off bench by ``make derivative-check-gates-survivors`` (C-5), which
+       forces the enable open in ``figures`` rather than applying the mutant
+   * - C-7
+     - Release 2.0 survivor 12: the core's copy of the fabric reset flag stuck at not-in-reset
+       (``u_sync_fabric_reset.stage2``), M-12 of release 1.0.
+     - low
+     - none: the 2.0 series changes ``let_sync`` and ``let_status`` in no line and ``let_regs``
+       only in STATUS's count field and REVISION, so M-12's argument holds at 11-bit addresses
+     - the Murphi status model takes every snapshot value as one of four values and has no
+       address or count width, so it does not depend on the address width and was not run
+       again; the 2.0 bench's ``handshake`` and ``fabric_reset`` runs pass with the mutant
+   * - C-8
+     - Release 2.0 survivor 100: the walker still descends at a node whose check failed, M-97 of
+       release 1.0.
+     - low
+     - none: ``let_walker`` is release 1.5's text, and the 2.0 series widens only its addresses,
+       counts and stack entries; the stack keeps 64 places, so M-97's argument holds at 11-bit
+       addresses
+     - the Murphi walker model takes nodes as indices of a tree of up to seven and a failing
+       check as a mark on one node, so it has no address width and was not run again; the 2.0
+       bench's ``malformed`` run, with exact node-test counts of failing passes and the descent
+       bound and stack at 2,048 nodes, passes with the mutant. The full stack rests on simulation,
+       as in release 1.0
+   * - C-9
+     - The metal-only edit of run e3 was checked with ``--only frozen,equiv,rtl,layout``: its
+       bench, timing, DRC and LVS were not run.
+     - medium
+     - the bench of the edit's own source copy expects 0x0106, and ``make signoff`` runs its whole
+       sign-off (V-4)
+     - ``signoff run signoff/let_builder_eco2_metal.toml`` at 2738d05: SIGNOFF PASS, 30 passed,
+       record 23 of 23, setup +64.8 ps and hold +8.2 ps, DRC and LVS clean, drop 0.50%; the
+       antenna check is not applicable, as the kit's LEF has no antenna rules (record e3)
+
 Surviving mutants
 -----------------
 
