@@ -300,3 +300,4 @@ Records
 * *Release 1.5* (``release_1.5.rst``)
 * *d1: the first layout of release 2.0* (``d1_first_2k_layout.rst``)
 * *Release 2.0* (``release_2.0.rst``)
+* *Release 2.0.1* (``release_2.0.1.rst``)
