@@ -38,6 +38,23 @@ Verdicts
 The clean-clone ``make signoff SIGNOFF_FLAGS=--release`` of the seven levels and the metal-only
 edit, which names the release, has not run yet at the time of this record.
 
+The final DEFs that the project built for release 2.0, against which the clean-clone run is
+compared (``sha256sum``; the metal-only edit's was rebuilt from the 1.5 database at 07:44 on the
+day of this record):
+
+=================  ====================================  ==================
+level              final DEF                             sha256, first 16
+=================  ====================================  ==================
+1.0                ``build/flow/final.def``              7884e91d188541f5
+1.1                ``build/eco1/final.def``              bd21a4ca11db870b
+1.2                ``build/ghz/flow/final.def``          51bec9deb556e028
+1.3                ``build/lp/flow/final.def``           6df35b8144b2695c
+1.4                ``build/compact/flow/final.def``      ca856e3b6464906e
+1.5                ``build/eco2/final.def``              60df3a62b096e951
+2.0                ``build/derivative/flow/final.def``   30fceabf862cd14e
+metal-only edit    ``build/eco2-metal/final.def``        e76d94b56901f6a1
+=================  ====================================  ==================
+
 What changed
 ------------
 
