@@ -35,6 +35,9 @@ Verdicts
      - every one passed and each spoiled case failed, 23 min 22 s beside the release run; the
        new targets below are inside it
 
+``.ci/run`` on a fresh clone of commit 8b08d50 with an empty ``HOME`` passed all 13 steps in 987 s
+(16 min 27 s), the 2.0 bench step in 151 s.
+
 The clean-clone ``make signoff SIGNOFF_FLAGS=--release`` of the seven levels and the metal-only
 edit, which names the release, has not run yet at the time of this record.
 
