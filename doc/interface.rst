@@ -86,18 +86,19 @@ Node load
 ~~~~~~~~~
 
 Beats are written at addresses 0, 1, 2 and on, until the beat with ``load_last`` or the
-1,024th beat. ``load_ready`` is low during a core reset and at the first two rising edges after it ends
-(a beat can be taken at the third),
-while a pass is in the walker or pack, and while a pass that is ready in the intake has taken
-the store. A beat that arrives while ``load_ready`` is low waits.
+1,024th beat. ``load_ready`` is low during a core reset and at the first three rising edges after
+it ends (a beat can first be taken at the fourth), and while a pass is in the walker or pack,
+from the edge at which it starts. A closed pass that has not started (under CONTROL.hold, or
+behind a load) leaves it high. A beat that arrives while ``load_ready`` is low waits.
 
 Pass intake
 ~~~~~~~~~~~
 
 Beats fill one pass buffer, lane 0 first. The beat with the last flag, or the LANES-th beat,
 closes the pass. ``pass_ready`` is high while a pass buffer is free or being filled and the
-domain is out of reset. There are two pass buffers: one can hold the pass that is walking or
-still in pack, the other a pass that waits. A pass can start in the cycle after its closing
+domain is out of reset. After a core reset it is low for as long as ``load_ready`` is
+(section Node load). There are two pass buffers: one can hold the pass that is walking or still
+in pack, the other a pass that waits. A pass can start in the cycle after its closing
 beat. A closed pass starts when the walker is free, the store is not
 loading, and CONTROL.hold is clear.
 
@@ -121,7 +122,8 @@ The bank is a 32-bit AHB-Lite slave with no wait states, at word addresses in ``
 11:2. A transfer is an address phase with ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]``
 high (NONSEQ or SEQ). A write with ``ahb_hsize`` other than word is ignored, and a read
 returns the whole word. Writes to read-only registers and accesses to unlisted addresses have
-no effect, and unlisted addresses read as zero. ``ahb_hresp`` is always OKAY.
+no effect, and unlisted addresses read as zero. Bits that a register's row does not list read
+as zero. ``ahb_hresp`` is always OKAY.
 
 =======  ================  ====  =========================================================
 offset   register          type  fields
@@ -130,9 +132,11 @@ offset   register          type  fields
 0x004    ``CONTROL``       RW    0 hold: no new pass starts. 1 clear: the core counters, and
                                  from release 1.1 ERRORS, are held at zero. Both are taken by
                                  the core only between passes
-0x008    ``STATUS``        RO    0 pass in the walker or pack, 1 tree loaded, 2 loading,
-                                 3 core in reset, 26:16 loaded node count (27:16 in
-                                 release 2.0)
+0x008    ``STATUS``        RO    0 pass in the walker or pack, from its start until the
+                                 sender takes its last end item (its flits may still wait
+                                 in the peer queues), 1 tree loaded, 2 loading, 3 core in
+                                 reset, 26:16 loaded node count, while loading the beats
+                                 taken so far (27:16 in release 2.0)
 0x00C    ``ERRORS``        RO    4:0 OR of the error flags recorded since the core reset
                                  (release 1.1: or since the core's clear bit last fell),
                                  5 credit_overflow
@@ -199,7 +203,8 @@ for both speed grades.
    let a pass start one edge before the clear falls, and that pass's flags would be dropped.
 
 Flags recorded after the core's clear bit falls stay set. A flag raised while the bit is one is
-lost, and so are the flags and counts of a pass that starts while it is one. The outcomes where
+lost, and so are the flags and counts of a pass that starts while it is one, except that
+FLITS_SENT counts its flits that leave after the bit falls. The outcomes where
 the clear meets an error on the same flag are listed in the table below.
 
 In releases 1.0 to 1.4 ERRORS, the ID register and the rest of the register map read the same,

@@ -320,10 +320,13 @@ Resets
 ports. The logic that faces a port takes the port reset directly: the result pipe's valid
 bits, the stream output register, the credit input register and counters, the ready outputs,
 and the AHB address phase and ``ahb_hreadyout``. The rest of each domain takes registered
-copies of the reset, two stages deep. A domain is out of reset on the third rising edge of its
-clock after its reset port rises. Until then ``load_ready`` and ``pass_ready`` are low and
-``ahb_hreadyout`` holds a transfer in its data phase, so no port accepts a transfer while the
-logic behind it is in reset. ``ahb_hreadyout`` is high while the fabric reset is asserted.
+copies of the reset, two stages deep. Edges after a reset are counted from the first rising
+edge that samples the reset port high (e1), and the first cycle after the reset is the cycle
+that ends at e1. A domain is out of reset at e3: ``load_ready`` and ``pass_ready`` rise at e3,
+so a beat is first taken at e4, and an AHB transfer held in its data phase completes at e4.
+Until e3 the ready outputs are low and ``ahb_hreadyout`` holds a transfer in its data phase,
+so no port accepts a transfer while the logic behind it is in reset. ``ahb_hreadyout`` is high
+while the fabric reset is asserted.
 
 ================  =======================================================================================
 event             effect
